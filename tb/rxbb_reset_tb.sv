@@ -78,16 +78,12 @@ module rxbb_reset_tb;
 
   wire [58:0] outputs = {nb_ready, fe_rx_en, fe_gain, apb_ready, apb_slverr, apb_rdata, irq, scan_out};
 
-  // a stitched netlist drives scan_out from the last flop of each chain, mostly a data flop without reset,
-  // so +stitched leaves scan_out out of the check and keeps every control output in it
-  wire [42:0] control_outputs = {nb_ready, fe_rx_en, fe_gain, apb_ready, apb_slverr, apb_rdata, irq};
-  bit stitched = 0;
 
   always @(posedge clk) cycle++;
 
   // sample away from both clocks' rising edges
   task automatic sample(string clock);
-    if (stitched ? !$isunknown(control_outputs) : !$isunknown(outputs)) return;
+    if (!$isunknown(outputs)) return;
     last_unknown = cycle;
     if (released && cycle >= known_after) begin
       errors++;
@@ -132,8 +128,6 @@ module rxbb_reset_tb;
     longint last_read;
 
     void'($value$plusargs("known_after=%d", known_after));
-    stitched = $test$plusargs("stitched");
-    if (stitched) $display("RESET CHECK stitched netlist: scan_out left out");
 
     // resets held with both clocks running, then released
     repeat (RESET_CYCLES) @(negedge clk);
