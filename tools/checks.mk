@@ -29,7 +29,7 @@ reset-check:
 	$(VERIF_TIME) tools/reset_check.sh rtl $(RTL_FILES)
 	$(VERIF_TIME) tools/reset_check.sh netlist $(NETLIST)
 
-# four-state reset on the netlist of the final layout; the chains drive scan_out, so +stitched leaves it out
+# four-state reset on the netlist of the final layout, scan_out included
 FINAL_DBS = $(wildcard $(ECO_RESULTS)/6_final.odb $(CHECK_RESULTS)/6_final.odb)
 FINAL_DB = $(if $(FINAL_DBS),$(shell ls -t $(FINAL_DBS) | head -n 1))
 RESET_NETLIST := $(VERIF)/reset/rxbb_final.v
@@ -39,7 +39,7 @@ reset-check-final:
 	mkdir -p $(VERIF)/reset
 	printf 'read_db %s\nwrite_verilog %s\n' $(FINAL_DB) $(RESET_NETLIST) > $(VERIF)/reset/write_netlist.tcl
 	$(ROUTER) -threads 4 -exit -no_init $(VERIF)/reset/write_netlist.tcl > $(RESET_NETLIST).log 2>&1 || (tail -5 $(RESET_NETLIST).log; exit 1)
-	$(VERIF_TIME) env RESET_PLUSARGS=+stitched tools/reset_check.sh final $(RESET_NETLIST)
+	$(VERIF_TIME) tools/reset_check.sh final $(RESET_NETLIST)
 
 RESET_BAD := $(VERIF)/reset_bad
 reset-check-bad:
@@ -49,8 +49,10 @@ reset-check-bad:
 	for file in $(RESET_BAD)/*.sv; do sed -i -f tests/cases/reset_nb_ready.sed $$file; done
 	! diff -q -r rtl $(RESET_BAD) > /dev/null
 	$(call expect_fail,tools/reset_check.sh bad $(addprefix $(RESET_BAD)/,$(notdir $(RTL_FILES))),reset-check-bad,RESET CHECK FAIL)
-	$(call expect_fail,env RESET_PLUSARGS=+stitched tools/reset_check.sh bad_stitched \
-	  $(addprefix $(RESET_BAD)/,$(notdir $(RTL_FILES))),reset-check-bad-stitched,RESET CHECK FAIL)
+	test -e $(RESET_NETLIST) || { echo "$@: FAIL: no final netlist, run make reset-check-final first"; exit 1; }
+	sed -f tests/cases/scan_out_data.sed $(RESET_NETLIST) > $(RESET_BAD)/rxbb_scan_out_data.v
+	! cmp -s $(RESET_NETLIST) $(RESET_BAD)/rxbb_scan_out_data.v
+	$(call expect_fail,tools/reset_check.sh bad_scan_out $(RESET_BAD)/rxbb_scan_out_data.v,reset-check-bad-scan-out,RESET CHECK FAIL)
 
 # scan shift on the netlist of the newest database: after the eco, routed, or placed
 SCAN_DBS = $(wildcard $(ECO_RESULTS)/6_final.odb $(CHECK_RESULTS)/6_final.odb $(CHECK_RESULTS)/3_place.odb)
