@@ -82,6 +82,10 @@ export PRE_CTS_TCL = $(FLOW_DIR)cts_pre.tcl
 export POST_CTS_TCL = $(FLOW_DIR)cts.tcl
 export HOLD_SLACK_MARGIN = 0.1
 
+# repair goes on to 0.3 ns of setup slack, because the flow's parasitics read paths about that much
+# faster than sign-off's extraction (+0.35 against +0.044 ns on the west strip's worst path)
+export SETUP_SLACK_MARGIN = 0.3
+
 # routing, signals on Metal2 to Metal5 above the Metal1 pins and rails
 export MIN_ROUTING_LAYER = Metal2
 export MAX_ROUTING_LAYER = Metal5
