@@ -4,7 +4,7 @@ set -eu
 . tools/sim_models.sh
 
 results=$1
-out=build/verif/power
+out=${VERIF:-build/verif}/power
 mkdir -p $out
 router=${ROUTER:-/usr/local/bin/laypnr}
 

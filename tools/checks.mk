@@ -1,4 +1,4 @@
-VERIF := build/verif
+export VERIF := $(BUILD)/verif
 VERIF_TIME = /usr/bin/time -f '$@ %e s %M kB' -a -o $(VERIF)/runtime.log
 IDLE_LIMIT ?= 15
 CHECK_RESULTS ?= $(RESULTS)
@@ -57,7 +57,7 @@ reset-check-bad:
 # scan shift on the netlist of the newest database: after the eco, routed, or placed
 SCAN_DBS = $(wildcard $(ECO_RESULTS)/6_final.odb $(CHECK_RESULTS)/6_final.odb $(CHECK_RESULTS)/3_place.odb)
 SCAN_DB = $(if $(SCAN_DBS),$(shell ls -t $(SCAN_DBS) | head -n 1))
-SCAN_STAGE = $(notdir $(patsubst %/,%,$(dir $(SCAN_DB))))_$(basename $(notdir $(SCAN_DB)))
+SCAN_STAGE = $(VARIANT)_$(notdir $(patsubst %/,%,$(dir $(SCAN_DB))))_$(basename $(notdir $(SCAN_DB)))
 SCAN_NETLIST := $(VERIF)/scan/rxbb_scan.v
 scan-check:
 	test -n "$(SCAN_DB)" || { echo "$@: FAIL: no placed, routed or eco database, run the flow first"; exit 1; }

@@ -15,12 +15,16 @@ EQUIV_LIBS := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/lib/sg13g2_stdcell_
 EQUIV_NETLIST ?= $(RESULTS)/6_final.v
 EQUIV_WALL_S ?= 3600
 
+# a netlist in place of the rtl as reference, such as the base's final netlist for the narrow revision
+EQUIV_REF_NETLIST ?=
+EQUIV_NAME ?= equiv
+
 # eqcheck refuses a path through a symbolic link and inputs in its own folder
-EQUIV_DIR = $(or $(realpath $(BUILD)),$(error no build folder $(BUILD)))/equiv
+EQUIV_DIR = $(or $(realpath $(BUILD)),$(error no build folder $(BUILD)))/$(EQUIV_NAME)
 EQUIV_IN = $(EQUIV_DIR)/in
 
 .PHONY: equiv
-equiv: $(EQUIV_NETLIST) tools/equiv.yaml
+equiv: $(EQUIV_NETLIST) $(EQUIV_REF_NETLIST) tools/equiv.yaml
 	rm -rf $(EQUIV_DIR)
 	mkdir -p $(EQUIV_IN)
 
@@ -29,10 +33,13 @@ equiv: $(EQUIV_NETLIST) tools/equiv.yaml
 	  --findings $(EQUIV_IN)/ref.findings -o $(EQUIV_IN)/ref.v $(RTL_FILES) > $(EQUIV_DIR)/ref.log 2>&1 \
 	  || (tail -20 $(EQUIV_DIR)/ref.log; exit 1)
 
-# copy of the netlist whose scan outputs are plain wires
+# copy of the netlist whose scan outputs are plain wires, and of the reference netlist if one is given
 	perl -0pe 's/,\s*scan_out\);/);/; s/\boutput\s+\[15:0\]\s+scan_out;/wire [15:0] scan_out;/' \
 	  $(EQUIV_NETLIST) > $(EQUIV_IN)/net.v
 	! grep -q 'output .*scan_out' $(EQUIV_IN)/net.v
+	$(if $(EQUIV_REF_NETLIST),perl -0pe 's/,\s*scan_out\);/);/; s/\boutput\s+\[15:0\]\s+scan_out;/wire [15:0] scan_out;/' \
+	  $(EQUIV_REF_NETLIST) > $(EQUIV_IN)/ref.v)
+	$(if $(EQUIV_REF_NETLIST),! grep -q 'output .*scan_out' $(EQUIV_IN)/ref.v)
 
 	sed -e 's|@LIBS@|$(foreach lib,$(EQUIV_LIBS),$(lib),)|; s|,]|]|' \
 	  -e 's|@WALL@|$(EQUIV_WALL_S)|; s|@THREADS@|$(THREADS)|' tools/equiv.yaml > $(EQUIV_DIR)/job.yaml

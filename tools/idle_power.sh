@@ -6,7 +6,7 @@ KIT_REF=${KIT_REF:-$PDK_ROOT/ihp-sg13g2/libs.ref}
 limit=$1
 idle_saif=$2
 load_saif=$3
-out=build/verif/power
+out=${VERIF:-build/verif}/power
 router=${ROUTER:-/usr/local/bin/laypnr}
 [ -r $out/stage.env ] || { echo "idle-ratio: FAIL: no activity run yet ($out/stage.env)"; exit 1; }
 . $out/stage.env

@@ -5,7 +5,7 @@ set -eu
 
 name=$1
 shift
-out=build/verif/reset
+out=${VERIF:-build/verif}/reset
 mkdir -p $out
 log=$out/$name.log
 

@@ -5,7 +5,7 @@ set -eu
 
 name=$1
 netlist=$2
-out=build/verif/scan/$name
+out=${VERIF:-build/verif}/scan/$name
 mkdir -p $out
 [ -r "$netlist" ] || { echo "scan-check $name: FAIL: missing $netlist"; exit 1; }
 
