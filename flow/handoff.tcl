@@ -2,10 +2,12 @@ read_db $::env(HANDOFF_DB)
 set out $::env(HANDOFF_OUT)
 set block [ord::get_db_block]
 
-if {$::env(HANDOFF_STEP) eq "abstract"} {
-  write_abstract_lef -bloat_occupied_layers $out/rxbb.lef
-  write_verilog $out/rxbb.v
-  write_verilog -include_pwr_gnd $out/rxbb_pg.v
+if {$::env(HANDOFF_STEP) in {abstract pins}} {
+  if {$::env(HANDOFF_STEP) eq "abstract"} {
+    write_abstract_lef -bloat_occupied_layers $out/rxbb.lef
+    write_verilog $out/rxbb.v
+    write_verilog -include_pwr_gnd $out/rxbb_pg.v
+  }
 
   # pin order: every signal pin with its edge, layer and centre in um
   set die [$block getDieArea]
@@ -43,14 +45,66 @@ if {$::env(HANDOFF_STEP) eq "abstract"} {
     }
   }
   close $file
-  puts "handoff: [llength $rows] pins, abstract, netlists"
+  puts "handoff: [llength $rows] pins"
+  exit
+}
+
+# this corner's libraries alone
+foreach lib $::env(HANDOFF_LIBS) {
+  read_liberty $lib
+}
+set corner $::env(HANDOFF_CORNER)
+
+# stand-alone constraints
+# the sign-off procedures pick the reference pin of the port budgets at this corner, and the pick can differ
+# between corners, so every corner gets a file of its own
+if {$::env(HANDOFF_STEP) eq "sdc"} {
+  read_spef $::env(HANDOFF_SPEF)
+  set ::clock_tree_built 1
+  read_sdc $::env(HANDOFF_SDC)
+  write_sdc -digits 6 $out/rxbb_$::env(HANDOFF_MODE)_$corner.sdc
+  puts "handoff: constraints $::env(HANDOFF_MODE) $corner"
+  exit
+}
+
+# read-back without the sign-off procedures
+if {$::env(HANDOFF_STEP) eq "sdc_read"} {
+  set sdc $out/rxbb_$::env(HANDOFF_MODE)_$corner.sdc
+  set file [open $sdc]
+  set text [read $file]
+  close $file
+  foreach word {/opt/signoff at_mean_arrival mean_clock_arrival} {
+    if {[string first $word $text] >= 0} {
+      puts "handoff: FAIL: [file tail $sdc] names $word"
+      exit 1
+    }
+  }
+  rename source source_file
+  proc source {args} {
+    if {[string match /opt/signoff/* [file normalize [lindex $args end]]]} {
+      error "[lindex $args end] is not part of the hand-off"
+    }
+    uplevel 1 [list source_file {*}$args]
+  }
+  if {[catch {tee -variable messages [list read_sdc $sdc]} error]} {
+    puts "handoff: FAIL: [file tail $sdc] does not read: $error"
+    exit 1
+  }
+  if {[regexp -line {^.*(WARNING|ERROR).*$} $messages line]} {
+    puts "handoff: FAIL: [file tail $sdc] reads with $line"
+    exit 1
+  }
+  foreach clock [all_clocks] {
+    if {![get_property $clock is_propagated]} {
+      puts "handoff: FAIL: [file tail $sdc] leaves [get_name $clock] ideal"
+      exit 1
+    }
+  }
+  puts "handoff: [file tail $sdc] reads on its own, [llength [all_clocks]] propagated clocks"
   exit
 }
 
 # timing model from this corner's libraries and parasitics alone, so that no arc takes another corner's delay
-foreach lib $::env(HANDOFF_LIBS) {
-  read_liberty $lib
-}
 read_spef $::env(HANDOFF_SPEF)
 
 # model clocks with the propagated tree, test mode off and scan_en free so that its arcs are kept.
@@ -60,6 +114,5 @@ create_clock -name apb_clk -period 31.25 [get_ports apb_clk]
 set_propagated_clock [all_clocks]
 set_case_analysis 0 [get_ports test_mode]
 
-set corner $::env(HANDOFF_CORNER)
 write_timing_model -library_name rxbb_$corner $out/rxbb_$corner.lib
 puts "handoff: timing model $corner"
