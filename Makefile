@@ -4,6 +4,15 @@ VARIANT ?= base
 export FROZEN_OUTLINE ?= 1
 BUILD := build/$(VARIANT)
 SYNTH_DIR := $(BUILD)/synth
+
+# the narrow revision is an eco on the base's placed database, with the base's netlist
+ifeq ($(VARIANT),narrow)
+export NARROW := 1
+SYNTH_DIR := build/base/synth
+BASE_RESULTS := build/base/pnr/results/ihp-sg13g2/rxbb/base
+NARROW_SETTING = $(shell $(PNR_MAKE) -s print-$(1) | sed -n 's/^$(1): //p')
+BASE_DIE_WIDTH = $(word 3,$(shell $(PNR_MAKE) -s NARROW=0 print-DIE_AREA | sed -n 's/^DIE_AREA: //p'))
+endif
 NETLIST := $(SYNTH_DIR)/$(TOP).v
 SYNTH_AREA := $(SYNTH_DIR)/$(TOP).area
 FUNC_SDC := constraints/rxbb_func.sdc
@@ -30,7 +39,15 @@ MACRO_LEFS := $(foreach m,$(MACROS),$(SRAM_REF)/lef/$(m).lef)
 MACRO_SLOW_LIBS := $(foreach m,$(MACROS),$(SRAM_REF)/lib/$(m)_slow_1p08V_125C.lib)
 MACRO_FAST_LIBS := $(foreach m,$(MACROS),$(SRAM_REF)/lib/$(m)_fast_1p32V_m55C.lib)
 
+# the cells' liberty that the flow and sign-off read, for every timing outside the flow too
+CELL_SLOW_LIB := $(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_slow_1p08V_125C.lib
+CELL_FAST_LIB := $(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_fast_1p32V_m40C.lib
+
 TIME = /usr/bin/time -f '$@ %e s %M kB' -a -o $(BUILD)/runtime.log
+
+# the newest final netlist: after the eco, or routed
+newest = $(if $(wildcard $(1)),$(shell ls -t $(wildcard $(1)) | head -n 1))
+EQUIV_NETLIST = $(or $(call newest,$(ECO_RESULTS)/6_final.v $(RESULTS)/6_final.v),$(RESULTS)/6_final.v)
 
 include tools/flow.mk
 include tools/checks.mk
@@ -39,7 +56,8 @@ include tools/equiv.mk
 HOOKS := flow/config.mk flow/tracks.tcl flow/fastroute.tcl flow/pins.tcl flow/floorplan.tcl flow/pdn.tcl \
 	flow/scan_swap.tcl
 
-.PHONY: synth floorplan place cts route final eco handoff check picture clean clock-check clock-check-cts clock-check-bad ci signoff
+.PHONY: synth floorplan place cts route final eco handoff pins drc-extra check picture clean clock-check clock-check-cts clock-check-bad ci \
+	signoff signoff-revision
 synth: $(NETLIST)
 floorplan: $(RESULTS)/2_floorplan.odb
 place: $(RESULTS)/3_place.odb $(PLACED_DEF)
@@ -47,6 +65,7 @@ cts: $(RESULTS)/4_cts.odb
 route: $(RESULTS)/5_route.odb
 final: $(FINAL_DIR)/$(TOP).def $(FINAL_DIR)/$(TOP).gds
 
+ifneq ($(VARIANT),narrow)
 # netlist import, with a wrapper so the shared constraint file is found
 $(RESULTS)/1_synth.odb: $(NETLIST) $(FUNC_SDC) constraints/rxbb_common.sdc flow/config.mk
 	mkdir -p $(RESULTS)
@@ -56,6 +75,21 @@ $(RESULTS)/1_synth.odb: $(NETLIST) $(FUNC_SDC) constraints/rxbb_common.sdc flow/
 
 $(RESULTS)/2_floorplan.odb: $(RESULTS)/1_synth.odb $(HOOKS)
 	$(TIME) $(PNR_MAKE) do-floorplan
+else
+# narrow floorplan from the base's placed database: new die, core, rows and tracks, east pins on the new
+# edge, the grid again, every standard cell unplaced
+$(BASE_RESULTS)/3_place.odb:
+	$(MAKE) VARIANT=base place
+
+$(RESULTS)/2_floorplan.odb: $(BASE_RESULTS)/3_place.odb flow/narrow.tcl $(HOOKS)
+	mkdir -p $(RESULTS) $(PNR_WORK)/logs/ihp-sg13g2/$(TOP)/base
+	cp $(BASE_RESULTS)/1_2_yosys.v $(BASE_RESULTS)/1_2_yosys.sdc $(RESULTS)/
+	cp $(BASE_RESULTS)/2_floorplan.sdc $(RESULTS)/2_floorplan.sdc
+	NARROW_BASE_DB=$(CURDIR)/$< NARROW_OUT_DB=$(CURDIR)/$@ \
+	$(foreach setting,DIE_AREA CORE_AREA PLACE_SITE MAKE_TRACKS FASTROUTE_TCL PDN_TCL MIN_ROUTING_LAYER MAX_ROUTING_LAYER,\
+	  $(setting)="$(call NARROW_SETTING,$(setting))") \
+	  $(TIME) $(call run_router,flow/narrow.tcl,$(PNR_WORK)/logs/ihp-sg13g2/$(TOP)/base/2_narrow.log)
+endif
 
 $(RESULTS)/3_place.odb: $(RESULTS)/2_floorplan.odb flow/anchors.tcl flow/scan_stitch.tcl
 	$(TIME) $(PNR_MAKE) do-place
@@ -83,7 +117,7 @@ $(FINAL_DIR)/$(TOP).gds: $(FINAL_DIR)/$(TOP).def
 	cp $(RESULTS)/6_final.gds $@
 
 # last repairs on the routed layout against sign-off's parasitics, then its report and gds in place of final's
-ECO_SPEF_DIR ?= build/signoff/pre-eco/parasitics
+ECO_SPEF_DIR ?= build/signoff/$(VARIANT)/pre-eco/parasitics
 ECO_RESULTS := $(PNR_WORK)/results/ihp-sg13g2/$(TOP)/eco
 eco: $(FINAL_DIR)/$(TOP).gds flow/eco.tcl
 	mkdir -p $(ECO_RESULTS)
@@ -91,39 +125,166 @@ eco: $(FINAL_DIR)/$(TOP).gds flow/eco.tcl
 	ECO_IN=$(CURDIR)/$(RESULTS)/6_final.odb ECO_OUT=$(CURDIR)/$(ECO_RESULTS)/6_1_fill.odb ECO_SDC=$(CURDIR)/$(FUNC_SDC) \
 	ECO_RC=$(FLOW_HOME)/platforms/ihp-sg13g2/setRC.tcl ECO_FILL_CELLS="sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1" \
 	ECO_SPEF_SLOW=$(CURDIR)/$(ECO_SPEF_DIR)/slow_1p08V_125C.spef ECO_SPEF_FAST=$(CURDIR)/$(ECO_SPEF_DIR)/fast_1p32V_m40C.spef \
-	ECO_SLOW_LIBS="$(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_slow_1p08V_125C.lib $(MACRO_SLOW_LIBS)" \
-	ECO_FAST_LIBS="$(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_fast_1p32V_m40C.lib $(MACRO_FAST_LIBS)" \
+	ECO_SLOW_LIBS="$(CELL_SLOW_LIB) $(MACRO_SLOW_LIBS)" \
+	ECO_FAST_LIBS="$(CELL_FAST_LIB) $(MACRO_FAST_LIBS)" \
 	  $(call run_router,flow/eco.tcl,$(ECO_RESULTS)/eco.log)
 	$(TIME) $(PNR_MAKE) FLOW_VARIANT=eco do-6_report do-gds
 	cp $(ECO_RESULTS)/6_final.def $(FINAL_DIR)/$(TOP).def
 	cp $(ECO_RESULTS)/6_final.spef $(FINAL_DIR)/$(TOP).spef
 	cp $(ECO_RESULTS)/6_final.gds $(FINAL_DIR)/$(TOP).gds
 
-# hand-off views of the final layout: gds, abstract, a timing model for each corner from its own session,
-# netlists, sign-off's parasitics, the constraints and the pin order
+# hand-off views of the final layout: gds, abstract, a timing model and stand-alone constraints for each corner
+# from its own session, netlists, sign-off's parasitics, the constraints and the pin order
 HANDOFF := $(BUILD)/handoff
 HANDOFF_DB := $(ECO_RESULTS)/6_final.odb
-HANDOFF_SPEF_DIR ?= build/signoff/whole/parasitics
+HANDOFF_SPEF_DIR ?= build/signoff/$(VARIANT)/whole/parasitics
 HANDOFF_RUN = HANDOFF_DB=$(abspath $(HANDOFF_DB)) HANDOFF_OUT=$(abspath $(HANDOFF))
+HANDOFF_LIBS_slow = $(CELL_SLOW_LIB) $(MACRO_SLOW_LIBS)
+HANDOFF_LIBS_fast = $(CELL_FAST_LIB) $(MACRO_FAST_LIBS)
+HANDOFF_SPEF_slow = $(abspath $(HANDOFF_SPEF_DIR))/slow_1p08V_125C.spef
+HANDOFF_SPEF_fast = $(abspath $(HANDOFF_SPEF_DIR))/fast_1p32V_m40C.spef
+HANDOFF_CORNER_ENV = HANDOFF_CORNER=$(1) HANDOFF_LIBS="$(HANDOFF_LIBS_$(1))" HANDOFF_SPEF=$(HANDOFF_SPEF_$(1))
+HANDOFF_SDCS := $(foreach mode,func shift,$(foreach corner,slow fast,rxbb_$(mode)_$(corner).sdc))
+
+# the reference pins of the port budgets are picked at each corner, so every mode and corner gets its own file,
+# read back in a session without the sign-off procedures
+define handoff_sdc
+	$(HANDOFF_RUN) $(call HANDOFF_CORNER_ENV,$(2)) HANDOFF_STEP=sdc HANDOFF_MODE=$(1) \
+	  HANDOFF_SDC=$(abspath constraints/rxbb_$(1).sdc) $(call run_router,flow/handoff.tcl,$(HANDOFF)/sdc_$(1)_$(2).log)
+	$(HANDOFF_RUN) $(call HANDOFF_CORNER_ENV,$(2)) HANDOFF_STEP=sdc_read HANDOFF_MODE=$(1) \
+	  $(call run_router,flow/handoff.tcl,$(HANDOFF)/sdc_read_$(1)_$(2).log)
+
+endef
+
 handoff:
 	test -s $(HANDOFF_DB) || { echo "handoff: FAIL: $(HANDOFF_DB) is missing, run make signoff first"; exit 1; }
 	test -s $(HANDOFF_SPEF_DIR)/slow_1p08V_125C.spef || { echo "handoff: FAIL: no sign-off parasitics in $(HANDOFF_SPEF_DIR)"; exit 1; }
 	rm -rf $(HANDOFF)
 	mkdir -p $(HANDOFF)
 	$(HANDOFF_RUN) HANDOFF_STEP=abstract $(call run_router,flow/handoff.tcl,$(HANDOFF)/abstract.log)
-	$(HANDOFF_RUN) HANDOFF_STEP=timing HANDOFF_CORNER=slow HANDOFF_SPEF=$(abspath $(HANDOFF_SPEF_DIR))/slow_1p08V_125C.spef \
-	  HANDOFF_LIBS="$(KIT_REF)/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib $(MACRO_SLOW_LIBS)" \
-	  $(call run_router,flow/handoff.tcl,$(HANDOFF)/timing_slow.log)
-	$(HANDOFF_RUN) HANDOFF_STEP=timing HANDOFF_CORNER=fast HANDOFF_SPEF=$(abspath $(HANDOFF_SPEF_DIR))/fast_1p32V_m40C.spef \
-	  HANDOFF_LIBS="$(KIT_REF)/sg13g2_stdcell/lib/sg13g2_stdcell_fast_1p32V_m40C.lib $(MACRO_FAST_LIBS)" \
-	  $(call run_router,flow/handoff.tcl,$(HANDOFF)/timing_fast.log)
+	$(HANDOFF_RUN) $(call HANDOFF_CORNER_ENV,slow) HANDOFF_STEP=timing $(call run_router,flow/handoff.tcl,$(HANDOFF)/timing_slow.log)
+	$(HANDOFF_RUN) $(call HANDOFF_CORNER_ENV,fast) HANDOFF_STEP=timing $(call run_router,flow/handoff.tcl,$(HANDOFF)/timing_fast.log)
+	$(foreach mode,func shift,$(foreach corner,slow fast,$(call handoff_sdc,$(mode),$(corner))))
 	cp $(FINAL_DIR)/$(TOP).gds $(HANDOFF)/
 	cp $(HANDOFF_SPEF_DIR)/slow_1p08V_125C.spef $(HANDOFF)/rxbb_slow.spef
 	cp $(HANDOFF_SPEF_DIR)/fast_1p32V_m40C.spef $(HANDOFF)/rxbb_fast.spef
 	cp $(FUNC_SDC) $(SHIFT_SDC) constraints/rxbb_common.sdc $(HANDOFF)/
-	for view in rxbb.gds rxbb.lef rxbb.v rxbb_pg.v rxbb_pins.csv rxbb_slow.lib rxbb_fast.lib rxbb_slow.spef rxbb_fast.spef; do \
+	for view in rxbb.gds rxbb.lef rxbb.v rxbb_pg.v rxbb_pins.csv rxbb_slow.lib rxbb_fast.lib rxbb_slow.spef rxbb_fast.spef \
+	  $(HANDOFF_SDCS); do \
 	  test -s $(HANDOFF)/$$view || { echo "handoff: FAIL: $$view is empty or missing"; exit 1; }; done
 	ls -l $(HANDOFF)
+
+# stand-alone constraints against the project's: the same worst setup and hold slack, and the same slack at
+# every port, for each mode and corner
+.PHONY: handoff-sdc-check handoff-sdc-check-bad
+SDC_CHECK := $(BUILD)/sdc_check
+SDC_COMPARE_ENV = COMPARE_DB=$(HANDOFF_DB) COMPARE_LIBS="$(HANDOFF_LIBS_$(1))" COMPARE_SPEF=$(HANDOFF_SPEF_$(1))
+define sdc_compare
+	$(call SDC_COMPARE_ENV,$(2)) COMPARE_RUN=project COMPARE_SDC=constraints/rxbb_$(1).sdc COMPARE_RESULT=$(SDC_CHECK)/$(1)_$(2).figures \
+	  $(call run_router,scripts/sdc_compare.tcl,$(SDC_CHECK)/$(1)_$(2)_project.log)
+	$(call SDC_COMPARE_ENV,$(2)) COMPARE_RUN=standalone COMPARE_SDC=$(HANDOFF)/rxbb_$(1)_$(2).sdc COMPARE_RESULT=$(SDC_CHECK)/$(1)_$(2).figures \
+	  $(call run_router,scripts/sdc_compare.tcl,$(SDC_CHECK)/$(1)_$(2)_standalone.log)
+	echo "$(1) $(2):" && tail -5 $(SDC_CHECK)/$(1)_$(2)_standalone.log
+
+endef
+
+handoff-sdc-check:
+	rm -rf $(SDC_CHECK)
+	mkdir -p $(SDC_CHECK)
+	$(foreach mode,func shift,$(foreach corner,slow fast,$(call sdc_compare,$(mode),$(corner))))
+
+# the checks must fail on a stand-alone file with one input budget raised, on missing project figures, and on
+# reading back a file that sources the sign-off procedures
+SDC_BAD := $(SDC_CHECK)/bad
+handoff-sdc-check-bad:
+	mkdir -p $(SDC_BAD)
+	$(call SDC_COMPARE_ENV,slow) COMPARE_RUN=project COMPARE_SDC=$(FUNC_SDC) COMPARE_RESULT=$(SDC_BAD)/func_slow.figures \
+	  $(call run_router,scripts/sdc_compare.tcl,$(SDC_BAD)/project.log)
+	sed -f tests/cases/sdc_input_delay.sed $(HANDOFF)/rxbb_func_slow.sdc > $(SDC_BAD)/rxbb_func_slow.sdc
+	if cmp -s $(HANDOFF)/rxbb_func_slow.sdc $(SDC_BAD)/rxbb_func_slow.sdc; then \
+	  echo "handoff-sdc-check-bad: tests/cases/sdc_input_delay.sed changed nothing"; exit 1; fi
+	if $(call SDC_COMPARE_ENV,slow) COMPARE_RUN=standalone COMPARE_SDC=$(SDC_BAD)/rxbb_func_slow.sdc \
+	  COMPARE_RESULT=$(SDC_BAD)/func_slow.figures $(ROUTER) -exit -no_init -threads $(THREADS) scripts/sdc_compare.tcl \
+	  > $(SDC_BAD)/edited.out 2>&1; then \
+	  cat $(SDC_BAD)/edited.out; echo "handoff-sdc-check-bad: passed a stand-alone SDC with a raised input delay"; exit 1; fi
+	grep 'FAIL: worst setup slack' $(SDC_BAD)/edited.out
+	grep 'FAIL: setup slack at adc_valid' $(SDC_BAD)/edited.out
+	if $(call SDC_COMPARE_ENV,slow) COMPARE_RUN=standalone COMPARE_SDC=$(HANDOFF)/rxbb_func_slow.sdc \
+	  COMPARE_RESULT=$(SDC_BAD)/missing.figures $(ROUTER) -exit -no_init -threads $(THREADS) scripts/sdc_compare.tcl \
+	  > $(SDC_BAD)/missing.out 2>&1; then \
+	  cat $(SDC_BAD)/missing.out; echo "handoff-sdc-check-bad: ran without the project's figures"; exit 1; fi
+	grep 'FAIL: cannot read $(SDC_BAD)/missing.figures' $(SDC_BAD)/missing.out
+	mkdir -p $(SDC_BAD)/sourced
+	sed -f tests/cases/sdc_procedures.sed $(HANDOFF)/rxbb_func_slow.sdc > $(SDC_BAD)/sourced/rxbb_func_slow.sdc
+	if HANDOFF_DB=$(abspath $(HANDOFF_DB)) HANDOFF_OUT=$(abspath $(SDC_BAD))/sourced $(call HANDOFF_CORNER_ENV,slow) \
+	  HANDOFF_STEP=sdc_read HANDOFF_MODE=func $(ROUTER) -exit -no_init -threads $(THREADS) flow/handoff.tcl \
+	  > $(SDC_BAD)/sourced.out 2>&1; then \
+	  cat $(SDC_BAD)/sourced.out; echo "handoff-sdc-check-bad: read back a file that sources the sign-off procedures"; exit 1; fi
+	grep 'handoff: FAIL: rxbb_func_slow.sdc names /opt/signoff' $(SDC_BAD)/sourced.out
+	echo "handoff-sdc-check-bad: all three bad inputs failed"
+
+# pin order of the newest final layout, as the hand-off writes it
+PINS_DB = $(call newest,$(ECO_RESULTS)/6_final.odb $(RESULTS)/6_final.odb)
+.PHONY: pins
+pins:
+	test -n "$(PINS_DB)" || { echo "pins: FAIL: no final layout of $(VARIANT), run the flow first"; exit 1; }
+	mkdir -p $(BUILD)/pins
+	HANDOFF_DB=$(abspath $(PINS_DB)) HANDOFF_OUT=$(abspath $(BUILD)/pins) HANDOFF_STEP=pins \
+	  $(call run_router,flow/handoff.tcl,$(BUILD)/pins/pins.log)
+
+# narrow revision against the base: pins, macros, die and the ceded east strip
+BASE_PINS ?= build/base/pins/rxbb_pins.csv
+BASE_DEF ?= build/base/final/rxbb.def
+NARROW_PINS ?= build/narrow/pins/rxbb_pins.csv
+NARROW_DEF ?= build/narrow/final/rxbb.def
+NARROW_CHECK = python3 scripts/narrow_check.py --base-pins $(BASE_PINS) --base-def $(BASE_DEF) \
+	--max-width 2875.392 --min-width 2870 --lef $(CHECK_LEFS)
+
+.PHONY: narrow-check narrow-check-bad
+narrow-check:
+	$(MAKE) VARIANT=base pins
+	$(MAKE) VARIANT=narrow pins
+	$(NARROW_CHECK) --narrow-pins $(NARROW_PINS) --narrow-def $(NARROW_DEF)
+
+# each sed edits both narrow inputs, must change at least one, and the check must fail with the message
+NARROW_BAD := $(VERIF)/narrow_bad
+define narrow_case
+	sed -f tests/cases/narrow_$(1).sed $(NARROW_PINS) > $(NARROW_BAD)/$(1).csv
+	sed -f tests/cases/narrow_$(1).sed $(NARROW_DEF) > $(NARROW_BAD)/$(1).def
+	if cmp -s $(NARROW_PINS) $(NARROW_BAD)/$(1).csv && cmp -s $(NARROW_DEF) $(NARROW_BAD)/$(1).def; then \
+	  echo "narrow-check-$(1): tests/cases/narrow_$(1).sed changed neither input"; exit 1; fi
+	$(call expect_fail,$(NARROW_CHECK) --narrow-pins $(NARROW_BAD)/$(1).csv --narrow-def $(NARROW_BAD)/$(1).def,narrow-check-$(1),$(2))
+	rm -f $(NARROW_BAD)/$(1).def
+endef
+
+narrow-check-bad:
+	rm -rf $(NARROW_BAD)
+	mkdir -p $(NARROW_BAD)
+	$(call narrow_case,north_pin,FAIL: north pin apb_addr.[01]. is north)
+	$(call narrow_case,macro,FAIL: macro u_results.u_ram.u_macro is)
+	$(call narrow_case,east_swap,FAIL: east pins out of the base)
+	$(call narrow_case,strip_cell,FAIL: component .* beyond the east edge)
+	$(call narrow_case,strip_wire,FAIL: net .* beyond the east edge)
+	$(call narrow_case,strip_stripe,FAIL: special net .* beyond the east edge)
+	$(call narrow_case,garbled,NETS statement does not start with -)
+	$(call narrow_case,pin_dropped,FAIL: pin scan_en is missing from the narrow pin order)
+	$(call narrow_case,no_pins,lists no pins)
+	$(call expect_fail,$(NARROW_CHECK) --narrow-pins $(NARROW_BAD)/missing.csv --narrow-def $(NARROW_DEF),narrow-check-missing,FAIL: cannot read)
+	$(call expect_fail,$(NARROW_CHECK) --narrow-pins $(BASE_PINS) --narrow-def $(BASE_DEF),narrow-check-base,FAIL: die width)
+
+# the kit's deck with its extra rules on a revision's final gds; the sign-off runs leave them out, as a
+# release over 10,000 cells does, and this run may take hours on one core
+DRC_EXTRA := $(BUILD)/drc_extra
+.PHONY: drc-extra
+drc-extra:
+	test -s $(FINAL_DIR)/$(TOP).gds || { echo "drc-extra: FAIL: no final gds of $(VARIANT), run the flow first"; exit 1; }
+	mkdir -p $(DRC_EXTRA)
+	sed 's/^extra_rules = false$$/extra_rules = true/' signoff/rxbb_common.toml > $(DRC_EXTRA)/rxbb_common.toml
+	! cmp -s signoff/rxbb_common.toml $(DRC_EXTRA)/rxbb_common.toml
+	sed 's|^include = "signoff/rxbb_common.toml"$$|include = "$(DRC_EXTRA)/rxbb_common.toml"|' $(firstword $(SIGNOFF_CONFIG)) \
+	  > $(DRC_EXTRA)/rxbb.toml
+	! cmp -s $(firstword $(SIGNOFF_CONFIG)) $(DRC_EXTRA)/rxbb.toml
+	signoff run $(DRC_EXTRA)/rxbb.toml $(wordlist 2,9,$(SIGNOFF_CONFIG)) --only drc -j $(THREADS) --out $(SIGNOFF_OUT)/drc-extra
 
 # floorplan and scan targets on the placed layout
 CHECK_LEFS = $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_tech.lef \
@@ -131,6 +292,7 @@ CHECK_LEFS = $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_tech.lef \
 
 check: $(PLACED_DEF)
 	CHECK_DEF=$(PLACED_DEF) CHECK_CONFIG=flow/config.mk CHECK_LEFS="$(CHECK_LEFS)" \
+	$(if $(filter narrow,$(VARIANT)),CHECK_BASE_DIE_WIDTH=$(BASE_DIE_WIDTH)) \
 	  openroad -no_init -exit -threads $(THREADS) scripts/check_floorplan.tcl
 
 # clock tree: insertion delay, skew and each macro's lead on its capture registers, at slow and fast
@@ -139,8 +301,8 @@ $(CTS_DEF): $(RESULTS)/4_cts.odb
 	$(call write_def,$(CURDIR)/$<,$(CURDIR)/$@)
 
 CLOCK_ENV = CLOCK_SDC=$(FUNC_SDC) CLOCK_LEFS="$(CHECK_LEFS)" CLOCK_RC=$(FLOW_HOME)/platforms/ihp-sg13g2/setRC.tcl \
-	CLOCK_SLOW_LIBS="$(KIT_REF)/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib $(MACRO_SLOW_LIBS)" \
-	CLOCK_FAST_LIBS="$(KIT_REF)/sg13g2_stdcell/lib/sg13g2_stdcell_fast_1p32V_m40C.lib $(MACRO_FAST_LIBS)"
+	CLOCK_SLOW_LIBS="$(CELL_SLOW_LIB) $(MACRO_SLOW_LIBS)" \
+	CLOCK_FAST_LIBS="$(CELL_FAST_LIB) $(MACRO_FAST_LIBS)"
 CLOCK_CHECK = openroad -no_init -exit -threads $(THREADS) scripts/clock_check.tcl
 
 clock-check: $(FINAL_DIR)/$(TOP).def
@@ -177,7 +339,8 @@ clean:
 # continuous integration: the function checks with coverage since the rtl freeze, the flow at full size
 # through routing, the early check of the placed layout, the layout and timing checks of the routed one,
 # and equivalence with the rtl
-SIGNOFF_CONFIG := signoff/rxbb.toml -D variant=$(VARIANT)
+SIGNOFF_CONFIG := $(if $(filter narrow,$(VARIANT)),signoff/rxbb_narrow.toml,signoff/rxbb.toml -D variant=$(VARIANT))
+SIGNOFF_OUT := build/signoff/$(VARIANT)
 ci:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants,coverage -j $(THREADS) --out build/signoff/ci-function
 	$(MAKE) final check
@@ -186,14 +349,30 @@ ci:
 	  -j $(THREADS) --out build/signoff/ci-layout
 	$(MAKE) equiv
 
-# the whole sign-off: the flow to gds, the eco on the parasitics of a first timing run, the sign-off run
-# and the project's own checks. the first run only feeds the eco, so its verdict is not the sign-off.
+# the whole sign-off of both revisions, the base first, since the narrow one starts from its database:
+# the flow to gds, the eco on the parasitics of a first timing run, the sign-off run and the project's
+# own checks. the first run only feeds the eco, so its verdict is not the sign-off.
 # SIGNOFF_RECORD=--record writes the run's figures to runs/signoff.csv after a change that moves them.
 SIGNOFF_RECORD ?=
+REVISION_CHECKS = check clock-check reset-check reset-check-final scan-check idle-ratio equiv
+ifeq ($(VARIANT),narrow)
+REVISION_CHECKS += narrow-check equiv-base
+endif
+
+# the narrow revision against the base's final netlist
+BASE_FINAL_NETLIST = $(call newest,build/base/pnr/results/ihp-sg13g2/$(TOP)/eco/6_final.v build/base/pnr/results/ihp-sg13g2/$(TOP)/base/6_final.v)
+.PHONY: equiv-base
+equiv-base:
+	test -n "$(BASE_FINAL_NETLIST)" || { echo "$@: FAIL: no final netlist of the base, run make signoff first"; exit 1; }
+	$(MAKE) equiv EQUIV_REF_NETLIST=$(BASE_FINAL_NETLIST) EQUIV_NAME=equiv_base
 signoff:
+	$(MAKE) VARIANT=base signoff-revision
+	$(MAKE) VARIANT=narrow signoff-revision
+
+signoff-revision:
 	$(MAKE) final
-	signoff run $(SIGNOFF_CONFIG) --only slack -j $(THREADS) --out build/signoff/pre-eco || true
-	test -s build/signoff/pre-eco/parasitics/slow_1p08V_125C.spef
+	signoff run $(SIGNOFF_CONFIG) --only slack -j $(THREADS) --out $(SIGNOFF_OUT)/pre-eco || true
+	test -s $(SIGNOFF_OUT)/pre-eco/parasitics/slow_1p08V_125C.spef
 	$(MAKE) eco
-	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) $(SIGNOFF_RECORD) --out build/signoff/whole
-	$(MAKE) check clock-check reset-check reset-check-final scan-check idle-ratio equiv
+	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) $(SIGNOFF_RECORD) --out $(SIGNOFF_OUT)/whole
+	$(MAKE) $(REVISION_CHECKS)

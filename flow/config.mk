@@ -46,6 +46,12 @@ CORE_WIDTH := 3164.16
 CORE_HEIGHT := 1976.94
 endif
 
+# the narrow revision cedes the east tenth of the die at full height, on the site grid
+export NARROW ?= 0
+ifeq ($(NARROW),1)
+CORE_WIDTH := 2844.48
+endif
+
 # margins on the site and row grids
 MARGIN_X_UM = 15.36
 MARGIN_Y_UM = 15.12
@@ -69,7 +75,12 @@ export SCAN_APB_CHAINS = 1
 
 # placement, with repair margins because sign-off's extraction loads pins a few percent more
 export PRE_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_DIR)anchors.tcl
+# the narrow revision keeps the base's chains, so that its scan patterns stay the base's
+ifeq ($(NARROW),1)
+export POST_GLOBAL_PLACE_SKIP_IO_TCL =
+else
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_DIR)scan_stitch.tcl
+endif
 export PLACE_DENSITY_LB_ADDON = 0.2
 export CAP_MARGIN = 10
 export SLEW_MARGIN = 10
@@ -85,6 +96,14 @@ export HOLD_SLACK_MARGIN = 0.1
 # repair goes on to 0.3 ns of setup slack, because the flow's parasitics read paths about that much
 # faster than sign-off's extraction (+0.35 against +0.044 ns on the west strip's worst path)
 export SETUP_SLACK_MARGIN = 0.3
+
+# the narrow revision's denser routing detours more than the flow's estimate shows: its first run read
+# -0.24 ns at sign-off on a path at +0.36 ns in the flow, and slews 21% above the flow's repair target
+ifeq ($(NARROW),1)
+export SETUP_SLACK_MARGIN = 0.5
+export SLEW_MARGIN = 20
+export CAP_MARGIN = 20
+endif
 
 # routing, signals on Metal2 to Metal5 above the Metal1 pins and rails
 export MIN_ROUTING_LAYER = Metal2

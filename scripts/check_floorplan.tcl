@@ -68,6 +68,14 @@ set core_width [$core dx]
 set core_height [$core dy]
 set die_width [$die dx]
 set die_height [$die dy]
+# the narrow revision keeps the base's frame, so shares of the width count on the base's die
+set frame_core_width $core_width
+set frame_die_width $die_width
+if {[info exists ::env(CHECK_BASE_DIE_WIDTH)]} {
+  set ceded [expr {[ord::microns_to_dbu $::env(CHECK_BASE_DIE_WIDTH)] - $die_width}]
+  set frame_core_width [expr {$core_width + $ceded}]
+  set frame_die_width [expr {$die_width + $ceded}]
+}
 proc um {dbu} {
   return [format %.1f [ord::dbu_to_microns [expr {round($dbu)}]]]
 }
@@ -75,7 +83,8 @@ proc um {dbu} {
 # size and utilization
 expect {[setting UTILIZATION] == 0.55 && [setting ASPECT] == 1.6} "config sizes the core for 55% at 1.6:1"
 set aspect [expr {double($core_width) / $core_height}]
-expect {abs($aspect - 1.6) < 0.02} "core aspect [format %.3f $aspect]"
+set planned_aspect [expr {1.6 * $core_width / $frame_core_width}]
+expect {abs($aspect - $planned_aspect) < 0.02} "core aspect [format %.3f $aspect], planned [format %.3f $planned_aspect]"
 set cell_area 0.0
 set macro_area 0.0
 set macros {}
@@ -90,10 +99,12 @@ foreach inst [$block getInsts] {
   }
 }
 set utilization [expr {($cell_area + $macro_area) / (double($core_width) * $core_height)}]
-expect {$utilization > 0.50 && $utilization < 0.62} "utilization [format %.3f $utilization] near 0.55"
+set planned_utilization [expr {0.55 * $frame_core_width / $core_width}]
+expect {$utilization > $planned_utilization - 0.05 && $utilization < $planned_utilization + 0.07} \
+  "utilization [format %.3f $utilization] near [format %.3f $planned_utilization]"
 
 # macros
-set east_edge [expr {[$core xMin] + (1.0 - [setting EAST_FREE_SHARE]) * $core_width}]
+set east_edge [expr {[$core xMin] + (1.0 - [setting EAST_FREE_SHARE]) * $frame_core_width}]
 expect {[setting EAST_FREE_SHARE] == 0.1} "east tenth kept free in the config"
 expect {[llength $macros] == 19} "[llength $macros] macros"
 foreach inst $macros {
@@ -157,7 +168,7 @@ foreach pair {{0 1} {2 3}} {
   set box [$lower getBBox]
   facing $lower $upper 80 "cir slots $pair"
   set middle [expr {([$box xMin] + [$box xMax]) / 2 - [$core xMin]}]
-  expect {$middle > $core_width / 2 && [$box yMin] < [$core yMin] + $core_height / 4} "cir slots $pair in the south-east"
+  expect {$middle > $frame_core_width / 2 && [$box yMin] < [$core yMin] + $core_height / 4} "cir slots $pair in the south-east"
 }
 set word_a [macro {u_sched\.u_ram_word_a\.u_macro$}]
 set word_b [macro {u_sched\.u_ram_word_b\.u_macro$}]
@@ -166,7 +177,7 @@ if {[llength $word_a] == 1 && [llength $word_b] == 1} {
   set middle [expr {([[$word_a getBBox] yMax] + [[$word_b getBBox] yMin]) / 2 - [$core yMin]}]
   set east [expr {[[$word_a getBBox] xMax] - [$core xMin]}]
   if {![info exists ::env(FROZEN_OUTLINE)] || $::env(FROZEN_OUTLINE) == 1} {
-    expect {$middle > 0.6 * $core_height && $east > 0.8 * $core_width} "anchor contexts in the north-east"
+    expect {$middle > 0.6 * $core_height && $east > 0.8 * $frame_core_width} "anchor contexts in the north-east"
   } else {
     expect {abs($middle - $core_height / 2) < 0.05 * $core_height} "anchor contexts at mid-height"
   }
@@ -178,7 +189,7 @@ if {[llength $results] == 1} {
   set box [$results getBBox]
   set middle [expr {([$box xMin] + [$box xMax]) / 2.0 - [$core xMin]}]
   expect {[$results getOrient] eq "R0"} "results macro pins down"
-  expect {$middle > 0.55 * $core_width && $middle < 0.85 * $core_width && [$box yMax] > [$core yMax] - [ord::microns_to_dbu 60]} "results macro in the north-east"
+  expect {$middle > 0.55 * $frame_core_width && $middle < 0.85 * $frame_core_width && [$box yMax] > [$core yMax] - [ord::microns_to_dbu 60]} "results macro in the north-east"
 } else {
   miss "results macro not found"
 }
@@ -198,9 +209,9 @@ foreach inst [$block getInsts] {
   if {$root} {
     incr gates
     set box [$inst getBBox]
-    set dx [expr {abs(([$box xMin] + [$box xMax]) / 2.0 - ([$die xMin] + [$die xMax]) / 2.0)}]
+    set dx [expr {abs(([$box xMin] + [$box xMax]) / 2.0 - ([$die xMin] + $frame_die_width / 2.0))}]
     set dy [expr {abs(([$box yMin] + [$box yMax]) / 2.0 - ([$die yMin] + [$die yMax]) / 2.0)}]
-    if {$dx > 0.05 * $die_width || $dy > 0.05 * $die_height} {
+    if {$dx > 0.05 * $frame_die_width || $dy > 0.05 * $die_height} {
       miss "clock gate [$inst getName] is [um $dx], [um $dy] um from the centre"
     }
   }
@@ -252,7 +263,7 @@ foreach bterm [$block getBTerms] {
     if {$side ne $want} {
       miss "port $name on the $side side, not $want"
     } elseif {$want in {north south}} {
-      set share [expr {double($x - [$die xMin]) / $die_width}]
+      set share [expr {double($x - [$die xMin]) / $frame_die_width}]
       if {$share < $low || $share > $high} {
         miss "port $name at [format %.3f $share] of the width, outside $low to $high"
       }
@@ -269,7 +280,7 @@ foreach bterm [$block getBTerms] {
     miss "port $name on $layer"
   }
   if {$name eq "clk"} {
-    set share [expr {double($x - [$die xMin]) / $die_width}]
+    set share [expr {double($x - [$die xMin]) / $frame_die_width}]
     expect {abs($share - 0.5) < 0.01} "clk at [format %.3f $share] of the width"
   }
 }

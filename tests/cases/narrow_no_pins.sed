@@ -1,0 +1,2 @@
+# a pin order with its header only
+/^\(west\|east\|north\|south\),/d

@@ -1,0 +1,2 @@
+# scan_en missing from the pin order
+/^south,scan_en,/d
