@@ -23,6 +23,8 @@ EQUIV_NAME ?= equiv
 EQUIV_DIR = $(or $(realpath $(BUILD)),$(error no build folder $(BUILD)))/$(EQUIV_NAME)
 EQUIV_IN = $(EQUIV_DIR)/in
 
+SCAN_OUT_WIRES = perl -0pe 's/,\s*scan_out\);/);/; s/\boutput\s+\[15:0\]\s+scan_out;/wire [15:0] scan_out;/'
+
 .PHONY: equiv
 equiv: $(EQUIV_NETLIST) $(EQUIV_REF_NETLIST) tools/equiv.yaml
 	rm -rf $(EQUIV_DIR)
@@ -34,11 +36,9 @@ equiv: $(EQUIV_NETLIST) $(EQUIV_REF_NETLIST) tools/equiv.yaml
 	  || (tail -20 $(EQUIV_DIR)/ref.log; exit 1)
 
 # copy of the netlist whose scan outputs are plain wires, and of the reference netlist if one is given
-	perl -0pe 's/,\s*scan_out\);/);/; s/\boutput\s+\[15:0\]\s+scan_out;/wire [15:0] scan_out;/' \
-	  $(EQUIV_NETLIST) > $(EQUIV_IN)/net.v
+	$(SCAN_OUT_WIRES) $(EQUIV_NETLIST) > $(EQUIV_IN)/net.v
 	! grep -q 'output .*scan_out' $(EQUIV_IN)/net.v
-	$(if $(EQUIV_REF_NETLIST),perl -0pe 's/,\s*scan_out\);/);/; s/\boutput\s+\[15:0\]\s+scan_out;/wire [15:0] scan_out;/' \
-	  $(EQUIV_REF_NETLIST) > $(EQUIV_IN)/ref.v)
+	$(if $(EQUIV_REF_NETLIST),$(SCAN_OUT_WIRES) $(EQUIV_REF_NETLIST) > $(EQUIV_IN)/ref.v)
 	$(if $(EQUIV_REF_NETLIST),! grep -q 'output .*scan_out' $(EQUIV_IN)/ref.v)
 
 	sed -e 's|@LIBS@|$(foreach lib,$(EQUIV_LIBS),$(lib),)|; s|,]|]|' \
