@@ -77,15 +77,16 @@ $(RESULTS)/2_floorplan.odb: $(RESULTS)/1_synth.odb $(HOOKS)
 	$(TIME) $(PNR_MAKE) do-floorplan
 else
 # narrow floorplan from the base's placed database: new die, core, rows and tracks, east pins on the new
-# edge, the grid again, every standard cell unplaced
-$(BASE_RESULTS)/3_place.odb:
+# edge, the grid again, every standard cell unplaced. it starts from the base's chains and final pins
+# before any repair, because the base's repair buffers were fitted to the base's placement.
+$(BASE_RESULTS)/3_2_place_iop.odb:
 	$(MAKE) VARIANT=base place
 
-$(RESULTS)/2_floorplan.odb: $(BASE_RESULTS)/3_place.odb flow/narrow.tcl $(HOOKS)
+$(RESULTS)/2_floorplan.odb: $(BASE_RESULTS)/3_2_place_iop.odb flow/narrow.tcl tools/keep_logic.tcl $(HOOKS)
 	mkdir -p $(RESULTS) $(PNR_WORK)/logs/ihp-sg13g2/$(TOP)/base
 	cp $(BASE_RESULTS)/1_2_yosys.v $(BASE_RESULTS)/1_2_yosys.sdc $(RESULTS)/
 	cp $(BASE_RESULTS)/2_floorplan.sdc $(RESULTS)/2_floorplan.sdc
-	NARROW_BASE_DB=$(CURDIR)/$< NARROW_OUT_DB=$(CURDIR)/$@ \
+	NARROW_BASE_DB=$(CURDIR)/$< NARROW_OUT_DB=$(CURDIR)/$@ NARROW_REPAIR_SETTINGS=tools/keep_logic.tcl \
 	$(foreach setting,DIE_AREA CORE_AREA PLACE_SITE MAKE_TRACKS FASTROUTE_TCL PDN_TCL MIN_ROUTING_LAYER MAX_ROUTING_LAYER,\
 	  $(setting)="$(call NARROW_SETTING,$(setting))") \
 	  $(TIME) $(call run_router,flow/narrow.tcl,$(PNR_WORK)/logs/ihp-sg13g2/$(TOP)/base/2_narrow.log)
@@ -338,7 +339,8 @@ clean:
 
 # continuous integration: the function checks with coverage since the rtl freeze, the flow at full size
 # through routing, the early check of the placed layout, the layout and timing checks of the routed one,
-# and equivalence with the rtl
+# and equivalence with the rtl; then the narrow revision through routing with its pin and macro check and
+# the layout checks of its configuration
 SIGNOFF_CONFIG := $(if $(filter narrow,$(VARIANT)),signoff/rxbb_narrow.toml,signoff/rxbb.toml -D variant=$(VARIANT))
 SIGNOFF_OUT := build/signoff/$(VARIANT)
 ci:
@@ -348,6 +350,9 @@ ci:
 	signoff run $(SIGNOFF_CONFIG) --only sdc,constrained,exceptions,placement,macros,grid,routing,antenna,slack \
 	  -j $(THREADS) --out build/signoff/ci-layout
 	$(MAKE) equiv
+	$(MAKE) VARIANT=narrow final check narrow-check
+	signoff run signoff/rxbb_narrow.toml --only placement,macros,grid,routing,antenna,slack,frozen \
+	  -j $(THREADS) --out build/signoff/ci-narrow
 
 # the whole sign-off of both revisions, the base first, since the narrow one starts from its database:
 # the flow to gds, the eco on the parasitics of a first timing run, the sign-off run and the project's

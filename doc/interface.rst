@@ -72,7 +72,10 @@ Port              Width  Direction  Function
 ``scan_out``      16     out        scan chain outputs
 ================  =====  =========  ============================================
 
-``scan_out`` is driven low until the chains are stitched in the layout.
+``scan_out`` is driven low in the RTL until the chains are stitched in the
+layout. In the layout each ``scan_out`` comes from a register that the
+synchronous reset sets, so in functional use it is known from reset on but
+carries no meaning.
 
 Time base
 ---------

@@ -329,6 +329,14 @@ valid register, the reset logic, both ends of the APB handshake, the
 synchronizers and the interrupt. In the APB domain the register file, the read
 data and the held access are gated.
 
+Full scan has 16 chains: 15 on ``clk`` and one on ``apb_clk`` (``scan_in[15]``
+to ``scan_out[15]``). They are stitched by location after a first global
+placement, each over a vertical stripe of the core. Each chain ends on the
+flop nearest its ``scan_out`` pin among those whose next state the synchronous
+reset sets, so that ``scan_out`` is known after reset in mission mode, and no
+chain ends on a synchronizer's first stage. The narrow revision keeps the
+base's chains, so both revisions take the same scan patterns.
+
 ``rst_n`` is asynchronous at the port. A two-flop synchronizer in
 ``rxbb_reset`` follows it, and the synchronized reset is used as a synchronous
 reset, replicated through one register stage per region so that no reset net
@@ -520,7 +528,6 @@ runs cover:
 
 Short scripts of the project check what sign-off does not: a scan shift
 simulation through every chain of the final netlist, a four-state simulation
-in which no control output is unknown after reset (on the RTL, the synthesized
-netlist and the final netlist, where the chains drive ``scan_out`` and it is
-left out), the clock tree's insertion delay, skew and SRAM offsets, the
+in which no output is unknown after reset (on the RTL, the synthesized netlist
+and the final netlist, ``scan_out`` included), the clock tree's insertion delay, skew and SRAM offsets, the
 utilization, and the idle power ratio.

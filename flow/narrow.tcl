@@ -107,4 +107,7 @@ foreach net [$block getNets] {
 source $::env(PDN_TCL)
 pdngen
 
+# the router's settings that hold every later repair to the base's logic, stored in the design
+source $::env(NARROW_REPAIR_SETTINGS)
+
 write_db $::env(NARROW_OUT_DB)
