@@ -10,7 +10,6 @@ ifeq ($(VARIANT),narrow)
 export NARROW := 1
 SYNTH_DIR := build/base/synth
 BASE_RESULTS := build/base/pnr/results/ihp-sg13g2/rxbb/base
-NARROW_SETTING = $(shell $(PNR_MAKE) -s print-$(1) | sed -n 's/^$(1): //p')
 BASE_DIE_WIDTH = $(word 3,$(shell $(PNR_MAKE) -s NARROW=0 print-DIE_AREA | sed -n 's/^DIE_AREA: //p'))
 endif
 NETLIST := $(SYNTH_DIR)/$(TOP).v
@@ -48,6 +47,9 @@ TIME = /usr/bin/time -f '$@ %e s %M kB' -a -o $(BUILD)/runtime.log
 # the newest final netlist: after the eco, or routed
 newest = $(if $(wildcard $(1)),$(shell ls -t $(wildcard $(1)) | head -n 1))
 EQUIV_NETLIST = $(or $(call newest,$(ECO_RESULTS)/6_final.v $(RESULTS)/6_final.v),$(RESULTS)/6_final.v)
+
+# a setting of the flow as the stock make flow sees it
+FLOW_SETTING = $(shell $(PNR_MAKE) -s print-$(1) | sed -n 's/^$(1): //p')
 
 include tools/flow.mk
 include tools/checks.mk
@@ -88,7 +90,7 @@ $(RESULTS)/2_floorplan.odb: $(BASE_RESULTS)/3_2_place_iop.odb flow/narrow.tcl to
 	cp $(BASE_RESULTS)/2_floorplan.sdc $(RESULTS)/2_floorplan.sdc
 	NARROW_BASE_DB=$(CURDIR)/$< NARROW_OUT_DB=$(CURDIR)/$@ NARROW_REPAIR_SETTINGS=tools/keep_logic.tcl \
 	$(foreach setting,DIE_AREA CORE_AREA PLACE_SITE MAKE_TRACKS FASTROUTE_TCL PDN_TCL MIN_ROUTING_LAYER MAX_ROUTING_LAYER,\
-	  $(setting)="$(call NARROW_SETTING,$(setting))") \
+	  $(setting)="$(call FLOW_SETTING,$(setting))") \
 	  $(TIME) $(call run_router,flow/narrow.tcl,$(PNR_WORK)/logs/ihp-sg13g2/$(TOP)/base/2_narrow.log)
 endif
 
@@ -333,6 +335,27 @@ $(PICTURE): $(PLACED_DEF)
 	printf '%s\n' $(foreach lef,$(CHECK_LEFS),'read_lef $(lef)') 'read_def $(PLACED_DEF)' \
 	  'gui::show "save_image -resolution 2 $(CURDIR)/$@" false' > $(BUILD)/picture.tcl
 	QT_QPA_PLATFORM=offscreen openroad -no_init -exit $(BUILD)/picture.tcl > $(BUILD)/picture.log 2>&1 || (tail -20 $(BUILD)/picture.log; exit 1)
+
+# standard cells by unit on the final layout, and the global-route congestion of the layout after the tree
+PYTHON_EXE ?= python3
+UNIT_PICTURE := $(BUILD)/unit_layout.png
+CONGESTION_PICTURE := $(BUILD)/congestion.png
+
+.PHONY: unit-picture congestion-map
+unit-picture: $(UNIT_PICTURE)
+congestion-map: $(CONGESTION_PICTURE)
+
+$(UNIT_PICTURE): $(FINAL_DIR)/$(TOP).def scripts/unit_picture.py
+	$(PYTHON_EXE) scripts/unit_picture.py $< $@ $(CHECK_LEFS) > $(basename $@).log 2>&1 || (cat $(basename $@).log; exit 1)
+	cat $(basename $@).log
+
+$(CONGESTION_PICTURE): $(CTS_DEF) scripts/congestion_map.tcl flow/fastroute.tcl
+	CONGESTION_DEF=$(CTS_DEF) CONGESTION_LEFS="$(CHECK_LEFS)" CONGESTION_IMAGE=$(abspath $@) CONGESTION_WIDTH=1000 \
+	CONGESTION_LAYERS=$(call FLOW_SETTING,FASTROUTE_TCL) \
+	MIN_ROUTING_LAYER=$(call FLOW_SETTING,MIN_ROUTING_LAYER) MAX_ROUTING_LAYER=$(call FLOW_SETTING,MAX_ROUTING_LAYER) \
+	QT_QPA_PLATFORM=offscreen openroad -no_init -exit -threads 4 scripts/congestion_map.tcl > $(basename $@).log 2>&1 \
+	  || (tail -20 $(basename $@).log; exit 1)
+	grep -A9 'Final congestion report' $(basename $@).log
 
 clean:
 	rm -rf $(BUILD)/synth $(PNR_WORK) $(PLACED_DEF)
