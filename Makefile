@@ -59,7 +59,7 @@ HOOKS := flow/config.mk flow/tracks.tcl flow/fastroute.tcl flow/pins.tcl flow/fl
 	flow/scan_swap.tcl
 
 .PHONY: synth floorplan place cts route final eco handoff pins drc-extra check picture clean clock-check clock-check-cts clock-check-bad ci \
-	signoff signoff-revision
+	signoff signoff-revision release
 synth: $(NETLIST)
 floorplan: $(RESULTS)/2_floorplan.odb
 place: $(RESULTS)/3_place.odb $(PLACED_DEF)
@@ -380,8 +380,10 @@ ci:
 # the whole sign-off of both revisions, the base first, since the narrow one starts from its database:
 # the flow to gds, the eco on the parasitics of a first timing run, the sign-off run and the project's
 # own checks. the first run only feeds the eco, so its verdict is not the sign-off.
-# SIGNOFF_RECORD=--record writes the run's figures to runs/signoff.csv after a change that moves them.
+# SIGNOFF_RECORD=--record writes the run's figures to runs/signoff.csv after a change that moves them, and
+# SIGNOFF_ARGS=--release holds the runs to the release bars.
 SIGNOFF_RECORD ?=
+SIGNOFF_ARGS ?= $(SIGNOFF_RECORD)
 REVISION_CHECKS = check clock-check reset-check reset-check-final scan-check idle-ratio equiv
 ifeq ($(VARIANT),narrow)
 REVISION_CHECKS += narrow-check equiv-base
@@ -397,10 +399,16 @@ signoff:
 	$(MAKE) VARIANT=base signoff-revision
 	$(MAKE) VARIANT=narrow signoff-revision
 
+# a release: both revisions signed off to the release bars from a clean checkout, and their hand-off views
+release:
+	$(MAKE) signoff SIGNOFF_ARGS=--release
+	$(MAKE) VARIANT=base handoff handoff-sdc-check
+	$(MAKE) VARIANT=narrow handoff handoff-sdc-check
+
 signoff-revision:
 	$(MAKE) final
 	signoff run $(SIGNOFF_CONFIG) --only slack -j $(THREADS) --out $(SIGNOFF_OUT)/pre-eco || true
 	test -s $(SIGNOFF_OUT)/pre-eco/parasitics/slow_1p08V_125C.spef
 	$(MAKE) eco
-	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) $(SIGNOFF_RECORD) --out $(SIGNOFF_OUT)/whole
+	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) $(SIGNOFF_ARGS) --out $(SIGNOFF_OUT)/whole
 	$(MAKE) $(REVISION_CHECKS)
