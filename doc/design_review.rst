@@ -33,8 +33,9 @@ commit that this file belongs to.
      - Every gate is forced open while its domain's reset is asserted.
      - Four-state reset simulation (``make reset-check``) on the RTL and the
        synthesized netlist, and on the final netlist with its clock tree and
-       gates (``make reset-check-final``, run 08); gate-level runs from random
-       and all-ones starts (sign-off ``gatesim``, passed in run 08).
+       gates (``make reset-check-final``, every output, runs 09 and 10);
+       gate-level runs from random and all-ones starts (sign-off ``gatesim``,
+       passed in runs 09 and 10).
    * - R3
      - Gating the APB domain with ``apb_sel`` stops the interrupt, the
        synchronizers and the reset flag while the bus is quiet.
@@ -59,17 +60,17 @@ commit that this file belongs to.
      - Each macro clock at least 0.45 ns ahead of its capture registers on a
        branch shared to about 0.5 ns above the leaves; capture flop within
        30 um of the pin.
-     - The clock script (``make clock-check``: 0.60 to 0.82 ns ahead at the
-       slow corner) and sign-off setup on every A_DOUT path (run 08 in the
-       runs folder).
+     - The clock script (``make clock-check``: 0.58 to 0.76 ns ahead at the
+       slow corner in the base, 0.59 to 0.77 ns in the narrow revision) and
+       sign-off setup on every A_DOUT path (runs 09 and 10).
    * - R6
      - Hold into the SRAMs is about 1 ns at the slow corner and needs delay
        cells on some 1,000 pins.
      - medium
      - Hold repaired at both corners; each lane channel keeps room for about
        100 delay cells.
-     - Sign-off hold at the slow and fast corners (run 08: +0.115 ns slow,
-       +0.056 ns fast).
+     - Sign-off hold at the slow and fast corners (run 09: +0.133 ns slow,
+       +0.085 ns fast; run 10: +0.170 ns slow, +0.085 ns fast).
    * - R7
      - The west strip and the lane channels are too small for their logic and
        halos.
@@ -92,9 +93,10 @@ commit that this file belongs to.
      - medium
      - Each enable register sits beside its gate but is clocked from a
        balanced leaf.
-     - The clock script (``make clock-check``: skew 0.27 ns, insertion
-       2.22 ns at most, slow corner, run 08); the enable registers are placed
-       one site from their gates on ordinary leaves (run 03).
+     - The clock script (``make clock-check``: skew 0.30 ns, insertion
+       2.38 ns at most, slow corner, run 09; 0.33 and 2.46 ns in run 10); the
+       enable registers are placed one site from their gates on ordinary
+       leaves (run 03).
    * - S1
      - Port budgets leave out the clock insertion delay, and the reference
        clock of the budgets is not defined.
@@ -103,9 +105,9 @@ commit that this file belongs to.
        registers, at every corner; its value per corner is handed to
        integration and the narrow revision is held to the base's.
      - Sign-off ``clocks`` and ``sdc`` (budgets counted from the mean
-       arrival, port registers within 0.14 ns of it in run 08); the mean arrival per
-       corner is in the integration notes. The narrow revision's check
-       against the base figure is not built yet.
+       arrival, port registers within 0.19 ns of it in runs 09 and 10); the
+       mean arrival per corner is in the integration notes, and the narrow
+       revision's lies within 0.09 ns of the base's at every corner (run 10).
    * - S2
      - A window whose start has passed either blocks the receiver until the
        time base wraps or opens late at a wrong phase.

@@ -466,9 +466,41 @@ utilization                 3.441 / (3.16416 x 1.97694) = 55.0%
 
 The outline is frozen at these figures with the RTL. The flow takes it by
 default, and ``FROZEN_OUTLINE=0`` sizes the core from synthesis as it did
-before the freeze. On the frozen outline the layout of run 08 holds 98,533
-standard cells of 1.799 mm2, 54.9% of the core with the macros, and passes
+before the freeze. On the frozen outline the layout of run 09 holds 101,080
+standard cells of 1.827 mm2, 55.3% of the core with the macros, and passes
 sign-off.
+
+Narrow revision
+~~~~~~~~~~~~~~~
+
+The narrow revision cedes the east tenth of the die width at full height, for
+the chip's growing NB baseband. It keeps the netlist, the west edge, the
+height, the margins, the macros, the north, west and south pins and the chains
+of the base, and redoes the placement, the clock tree and the repairs.
+
+==========================  ===================================================
+Quantity                    Value
+==========================  ===================================================
+die width, at most          0.9 x 3,194.88 = 2,875.392 um
+core width                  2,875.392 - 2 x 15.36 = 2,844.672 um, down to 5,926
+                            sites of 0.48 um: 2,844.48 um
+die                         2,875.20 x 2,007.18 um
+core                        2,844.48 x 1,976.94 um = 5.623 mm2, 1.44:1
+utilization                 about 3.44 / 5.623 = 61%
+TopMetal1 straps            38 a net, at the base's x
+==========================  ===================================================
+
+Since the east strip of the base holds no macro and no north or south pin,
+only the 66 east pins move, by 319.68 um, at their y. The revision is an eco
+stage (``flow/narrow.tcl``): it starts from the base's database after scan
+stitching and pin placement, before any repair, because the base's repair
+buffers were fitted to the base's placement, and it stores a setting of the
+router that holds every later repair to sizes and buffers, so that the
+logic stays the base's. Its repairs use wider margins than the base's (0.5 ns
+of setup, 20% of slew and capacitance), because its denser routing departs
+further from the flow's estimate (run 10). The sign-off configuration
+``signoff/rxbb_narrow.toml`` keeps the base's limits and freezes the logic,
+the ports and the pin order against the base's final layout.
 
 Power
 -----

@@ -37,9 +37,25 @@ Run    Commit or state             Stage        WNS ns   TNS ns    Hold ns  Over
 08     be0e1b4, frozen outline     tree         +0.435   0         +0.100   n/r             n/r  1,790,240  55%
 08     be0e1b4, frozen outline     whole run    +0.044   0         +0.056   9,438 (0)       0    1,799,457  54.9%
 08     12f6151, repeat             whole run    +0.044   0         +0.056   9,438 (0)       0    1,799,457  54.9%
+09     chains by location          slack        +0.153   0         +0.057   9,088 (0)       0    n/r        n/r
+09     chains, margin 0.3 ns       slack        +0.269   0         +0.036   8,882 (0)       0    n/r        n/r
+09     cd3eac8                     placement    -0.04    -21.13    n/a      n/r             n/r  n/r        n/r
+09     cd3eac8                     whole run    +0.269   0         +0.085   8,882 (0)       0    1,826,738  55.3%
+10     narrow N1                   routing      +0.41    0         n/r      17,309 (1,033)  0    n/r        n/r
+10     narrow N2                   slack        -0.242   -0.242    +0.056   12,882 (738)    0    n/r        n/r
+10     narrow N2, after ECO        slack        +0.137   0         +0.066   n/r             0    n/r        n/r
+10     narrow N3                   slack        -0.079   -0.079    +0.025   13,871 (557)    0    n/r        n/r
+10     narrow N4                   slack        +0.237   0         +0.077   10,024 (705)    0    n/r        n/r
+10     narrow N5                   slack        +0.176   0         +0.045   12,890 (517)    0    n/r        n/r
+10     cd3eac8, narrow             placement    -0.63    -22.96    n/a      n/r             n/r  n/r        n/r
+10     cd3eac8, narrow             whole run    +0.180   0         +0.085   12,890 (517)    0    1,840,045  61.8%
 =====  ==========================  ===========  =======  ========  =======  ==============  ===  =========  ====
 
 The rows of runs 02 to 04 ran on the working tree of this folder's flow
 changes, on the RTL of the commit named. Run 08 is ``make signoff`` on a clean
 checkout, and its ECO found nothing to repair. Its tree row is read from the
-last line of the flow's repair after the tree.
+last line of the flow's repair after the tree. The slack rows of runs 09 and
+10 are sign-off's ``slack`` check alone on the routed layout before the ECO,
+on the working tree; their whole runs are one ``make signoff`` on a clean
+checkout, after the ECO. The narrow runs N1 to N5 are described in run 10's
+record, and N1 was only routed.
