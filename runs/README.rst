@@ -49,6 +49,8 @@ Run    Commit or state             Stage        WNS ns   TNS ns    Hold ns  Over
 10     narrow N5                   slack        +0.176   0         +0.045   12,890 (517)    0    n/r        n/r
 10     cd3eac8, narrow             placement    -0.63    -22.96    n/a      n/r             n/r  n/r        n/r
 10     cd3eac8, narrow             whole run    +0.180   0         +0.085   12,890 (517)    0    1,840,045  61.8%
+11     fa91a76, base, release      whole run    +0.269   0         +0.085   8,882 (0)       0    1,826,738  55.3%
+11     fa91a76, narrow, release    whole run    +0.180   0         +0.085   12,890 (517)    0    1,840,045  61.8%
 =====  ==========================  ===========  =======  ========  =======  ==============  ===  =========  ====
 
 The rows of runs 02 to 04 ran on the working tree of this folder's flow
