@@ -147,5 +147,8 @@ corner). Timed with the kit's own cells' Liberty, the final layout has
 +0.017 ns of setup at the slow corner.
 
 ``10-narrow-layout.png`` shows the final layout with each unit's cells in its
-colour. The deck with the kit's extra rules was still running on the final
-GDS when this record was written.
+colour. The deck with the kit's extra rules (``make drc-extra``) found no
+marker on the final GDS. A first run on 2 threads was stopped after two and a
+half hours, and the run on 6 threads took 3853 s::
+
+   PASS  drc          3 of 3 items passed, 3853 s
