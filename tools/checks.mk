@@ -75,6 +75,9 @@ scan-check-bad:
 	sed -f tests/cases/scan_enable.sed $(SCAN_NETLIST) > $(VERIF)/scan/rxbb_enable.v
 	! cmp -s $(SCAN_NETLIST) $(VERIF)/scan/rxbb_enable.v
 	$(call expect_fail,tools/scan_check.sh enable $(VERIF)/scan/rxbb_enable.v,scan-check-enable,FAIL in the shift simulation)
+	sed -f tests/cases/scan_spare_enable.sed $(SCAN_NETLIST) > $(VERIF)/scan/rxbb_spare_enable.v
+	! cmp -s $(SCAN_NETLIST) $(VERIF)/scan/rxbb_spare_enable.v
+	$(call expect_fail,tools/scan_check.sh spare_enable $(VERIF)/scan/rxbb_spare_enable.v,scan-check-spare-enable,spare flop spare_000_flop_0 has its scan enable on scan_en)
 
 # idle over workload standard-cell power on the newest database
 POWER := $(VERIF)/power
