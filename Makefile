@@ -56,7 +56,7 @@ include tools/checks.mk
 include tools/equiv.mk
 
 HOOKS := flow/config.mk flow/tracks.tcl flow/fastroute.tcl flow/pins.tcl flow/floorplan.tcl flow/pdn.tcl \
-	flow/scan_swap.tcl
+	flow/scan_swap.tcl tools/keep_logic.tcl
 
 .PHONY: synth floorplan place cts route final eco handoff pins drc-extra check picture clean clock-check clock-check-cts clock-check-bad ci \
 	signoff signoff-revision release
@@ -80,13 +80,15 @@ $(RESULTS)/2_floorplan.odb: $(RESULTS)/1_synth.odb $(HOOKS)
 else
 # narrow floorplan from the base's placed database: new die, core, rows and tracks, east pins on the new
 # edge, the grid again, every standard cell unplaced. it starts from the base's chains and final pins
-# before any repair, because the base's repair buffers were fitted to the base's placement.
-$(BASE_RESULTS)/3_2_place_iop.odb:
+# before any repair, because the base's repair buffers were fitted to the base's placement. its spare flops
+# take the clock nets that the base's placement chose for them.
+$(BASE_RESULTS)/3_2_place_iop.odb $(BASE_RESULTS)/spare_clocks.txt:
 	$(MAKE) VARIANT=base place
 
-$(RESULTS)/2_floorplan.odb: $(BASE_RESULTS)/3_2_place_iop.odb flow/narrow.tcl tools/keep_logic.tcl $(HOOKS)
+$(RESULTS)/2_floorplan.odb: $(BASE_RESULTS)/3_2_place_iop.odb $(BASE_RESULTS)/spare_clocks.txt flow/narrow.tcl \
+	  flow/spares.tcl $(HOOKS)
 	mkdir -p $(RESULTS) $(PNR_WORK)/logs/ihp-sg13g2/$(TOP)/base
-	cp $(BASE_RESULTS)/1_2_yosys.v $(BASE_RESULTS)/1_2_yosys.sdc $(RESULTS)/
+	cp $(BASE_RESULTS)/1_2_yosys.v $(BASE_RESULTS)/1_2_yosys.sdc $(BASE_RESULTS)/spare_clocks.txt $(RESULTS)/
 	cp $(BASE_RESULTS)/2_floorplan.sdc $(RESULTS)/2_floorplan.sdc
 	NARROW_BASE_DB=$(CURDIR)/$< NARROW_OUT_DB=$(CURDIR)/$@ NARROW_REPAIR_SETTINGS=tools/keep_logic.tcl \
 	$(foreach setting,DIE_AREA CORE_AREA PLACE_SITE MAKE_TRACKS FASTROUTE_TCL PDN_TCL MIN_ROUTING_LAYER MAX_ROUTING_LAYER,\
@@ -94,7 +96,7 @@ $(RESULTS)/2_floorplan.odb: $(BASE_RESULTS)/3_2_place_iop.odb flow/narrow.tcl to
 	  $(TIME) $(call run_router,flow/narrow.tcl,$(PNR_WORK)/logs/ihp-sg13g2/$(TOP)/base/2_narrow.log)
 endif
 
-$(RESULTS)/3_place.odb: $(RESULTS)/2_floorplan.odb flow/anchors.tcl flow/scan_stitch.tcl
+$(RESULTS)/3_place.odb: $(RESULTS)/2_floorplan.odb flow/anchors.tcl flow/spares.tcl flow/spare_clocks.tcl flow/scan_stitch.tcl
 	$(TIME) $(PNR_MAKE) do-place
 
 $(PLACED_DEF): $(RESULTS)/3_place.odb
@@ -130,6 +132,8 @@ eco: $(FINAL_DIR)/$(TOP).gds flow/eco.tcl
 	ECO_SPEF_SLOW=$(CURDIR)/$(ECO_SPEF_DIR)/slow_1p08V_125C.spef ECO_SPEF_FAST=$(CURDIR)/$(ECO_SPEF_DIR)/fast_1p32V_m40C.spef \
 	ECO_SLOW_LIBS="$(CELL_SLOW_LIB) $(MACRO_SLOW_LIBS)" \
 	ECO_FAST_LIBS="$(CELL_FAST_LIB) $(MACRO_FAST_LIBS)" \
+	ECO_KIT_SLOW_LIBS="$(KIT_CELL_SLOW_LIB) $(MACRO_SLOW_LIBS)" \
+	ECO_KIT_FAST_LIBS="$(KIT_CELL_FAST_LIB) $(MACRO_FAST_LIBS)" \
 	  $(call run_router,flow/eco.tcl,$(ECO_RESULTS)/eco.log)
 	$(TIME) $(PNR_MAKE) FLOW_VARIANT=eco do-6_report do-gds
 	cp $(ECO_RESULTS)/6_final.def $(FINAL_DIR)/$(TOP).def
@@ -149,6 +153,19 @@ HANDOFF_SPEF_fast = $(abspath $(HANDOFF_SPEF_DIR))/fast_1p32V_m40C.spef
 HANDOFF_CORNER_ENV = HANDOFF_CORNER=$(1) HANDOFF_LIBS="$(HANDOFF_LIBS_$(1))" HANDOFF_SPEF=$(HANDOFF_SPEF_$(1))
 HANDOFF_SDCS := $(foreach mode,func shift,$(foreach corner,slow fast,rxbb_$(mode)_$(corner).sdc))
 
+# timing models for both revisions of the cells' liberty, each named by the revision in its header:
+# the flow's copy (0.1.3), which sign-off times, and the kit's (0.1.4)
+HANDOFF_MODEL_LIBS_platform_slow = $(HANDOFF_LIBS_slow)
+HANDOFF_MODEL_LIBS_platform_fast = $(HANDOFF_LIBS_fast)
+HANDOFF_MODEL_LIBS_kit_slow = $(KIT_CELL_SLOW_LIB) $(MACRO_SLOW_LIBS)
+HANDOFF_MODEL_LIBS_kit_fast = $(KIT_CELL_FAST_LIB) $(MACRO_FAST_LIBS)
+HANDOFF_MODELS := $(foreach revision,rev013 rev014,$(foreach corner,slow fast,rxbb_$(corner)_$(revision).lib))
+define handoff_model
+	$(HANDOFF_RUN) HANDOFF_CORNER=$(2) HANDOFF_LIBS="$(HANDOFF_MODEL_LIBS_$(1)_$(2))" HANDOFF_SPEF=$(HANDOFF_SPEF_$(2)) \
+	  HANDOFF_STEP=timing $(call run_router,flow/handoff.tcl,$(HANDOFF)/timing_$(1)_$(2).log)
+
+endef
+
 # the reference pins of the port budgets are picked at each corner, so every mode and corner gets its own file,
 # read back in a session without the sign-off procedures
 define handoff_sdc
@@ -165,15 +182,14 @@ handoff:
 	rm -rf $(HANDOFF)
 	mkdir -p $(HANDOFF)
 	$(HANDOFF_RUN) HANDOFF_STEP=abstract $(call run_router,flow/handoff.tcl,$(HANDOFF)/abstract.log)
-	$(HANDOFF_RUN) $(call HANDOFF_CORNER_ENV,slow) HANDOFF_STEP=timing $(call run_router,flow/handoff.tcl,$(HANDOFF)/timing_slow.log)
-	$(HANDOFF_RUN) $(call HANDOFF_CORNER_ENV,fast) HANDOFF_STEP=timing $(call run_router,flow/handoff.tcl,$(HANDOFF)/timing_fast.log)
+	$(foreach set,platform kit,$(foreach corner,slow fast,$(call handoff_model,$(set),$(corner))))
 	$(foreach mode,func shift,$(foreach corner,slow fast,$(call handoff_sdc,$(mode),$(corner))))
 	cp $(FINAL_DIR)/$(TOP).gds $(HANDOFF)/
 	cp $(HANDOFF_SPEF_DIR)/slow_1p08V_125C.spef $(HANDOFF)/rxbb_slow.spef
 	cp $(HANDOFF_SPEF_DIR)/fast_1p32V_m40C.spef $(HANDOFF)/rxbb_fast.spef
 	cp $(FUNC_SDC) $(SHIFT_SDC) constraints/rxbb_common.sdc $(HANDOFF)/
-	for view in rxbb.gds rxbb.lef rxbb.v rxbb_pg.v rxbb_pins.csv rxbb_slow.lib rxbb_fast.lib rxbb_slow.spef rxbb_fast.spef \
-	  $(HANDOFF_SDCS); do \
+	for view in rxbb.gds rxbb.lef rxbb.v rxbb_pg.v rxbb_pins.csv rxbb_slow.spef rxbb_fast.spef \
+	  $(HANDOFF_MODELS) $(HANDOFF_SDCS); do \
 	  test -s $(HANDOFF)/$$view || { echo "handoff: FAIL: $$view is empty or missing"; exit 1; }; done
 	ls -l $(HANDOFF)
 
@@ -225,6 +241,73 @@ handoff-sdc-check-bad:
 	  cat $(SDC_BAD)/sourced.out; echo "handoff-sdc-check-bad: read back a file that sources the sign-off procedures"; exit 1; fi
 	grep 'handoff: FAIL: rxbb_func_slow.sdc names /opt/signoff' $(SDC_BAD)/sourced.out
 	echo "handoff-sdc-check-bad: all three bad inputs failed"
+
+# the final layout on sign-off's parasitics with the kit's cell liberty, which synthesis reads, and with the
+# flow's copy beside it, in one session for each library set, mode and corner. a negative figure or a run
+# that does not finish fails the target once the table of every run is written.
+KIT_CELL_LIB_DIR := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/lib
+KIT_CELL_SLOW_LIB ?= $(KIT_CELL_LIB_DIR)/sg13g2_stdcell_slow_1p08V_125C.lib
+KIT_CELL_FAST_LIB ?= $(KIT_CELL_LIB_DIR)/sg13g2_stdcell_fast_1p32V_m40C.lib
+
+.PHONY: kit-timing kit-timing-bad
+KIT_TIMING := $(BUILD)/kit_timing
+KIT_TIMING_LIBS_kit_slow = $(KIT_CELL_SLOW_LIB) $(MACRO_SLOW_LIBS)
+KIT_TIMING_LIBS_kit_fast = $(KIT_CELL_FAST_LIB) $(MACRO_FAST_LIBS)
+KIT_TIMING_LIBS_platform_slow = $(CELL_SLOW_LIB) $(MACRO_SLOW_LIBS)
+KIT_TIMING_LIBS_platform_fast = $(CELL_FAST_LIB) $(MACRO_FAST_LIBS)
+KIT_TIMING_ENV = KIT_TIMING_DB=$(HANDOFF_DB) KIT_TIMING_LIBS="$(KIT_TIMING_LIBS_$(1)_$(2))"
+KIT_TIMING_CHECK = $(ROUTER) -exit -no_init -threads $(THREADS) scripts/kit_timing.tcl
+KIT_TIMING_ROW = %-9s %-6s %-5s %10s %10s\n
+
+define kit_timing_run
+	$(call KIT_TIMING_ENV,$(1),$(3)) KIT_TIMING_SPEF=$(HANDOFF_SPEF_$(3)) KIT_TIMING_SDC=constraints/rxbb_$(2).sdc \
+	  KIT_TIMING_RESULT=$(KIT_TIMING)/$(1)_$(2)_$(3).figures $(KIT_TIMING_CHECK) > $(KIT_TIMING)/$(1)_$(2)_$(3).log 2>&1 \
+	  || echo "$(1) $(2) $(3)" >> $(KIT_TIMING)/failed
+	sed -n '/^kit-timing: \|^worst /p' $(KIT_TIMING)/$(1)_$(2)_$(3).log
+
+endef
+
+define kit_timing_row
+	awk '{figure[$$1] = $$2} END {printf "$(KIT_TIMING_ROW)", figure["revision"], "$(2)", "$(3)", figure["setup_slack"], \
+	  figure["hold_slack"]}' $(KIT_TIMING)/$(1)_$(2)_$(3).figures >> $(KIT_TIMING)/summary.txt 2> /dev/null \
+	  || printf '$(KIT_TIMING_ROW)' $(1) $(2) $(3) none none >> $(KIT_TIMING)/summary.txt
+
+endef
+
+kit-timing:
+	rm -rf $(KIT_TIMING)
+	mkdir -p $(KIT_TIMING)
+	$(foreach set,kit platform,$(foreach mode,func shift,$(foreach corner,slow fast,$(call kit_timing_run,$(set),$(mode),$(corner)))))
+	printf '$(KIT_TIMING_ROW)' revision mode corner "setup ns" "hold ns" > $(KIT_TIMING)/summary.txt
+	$(foreach set,kit platform,$(foreach mode,func shift,$(foreach corner,slow fast,$(call kit_timing_row,$(set),$(mode),$(corner)))))
+	cat $(KIT_TIMING)/summary.txt
+	if test -e $(KIT_TIMING)/failed; then \
+	  while read set mode corner; do \
+	    echo "kit-timing: FAIL: $$set cells, $$mode, $$corner: see $(KIT_TIMING)/$${set}_$${mode}_$${corner}.log"; \
+	  done < $(KIT_TIMING)/failed; exit 1; fi
+
+# the check must fail on a clock period cut until setup misses, on a port name that the design lacks, and on
+# missing parasitics. each sed edits copies of both constraint files and must change at least one.
+KIT_TIMING_BAD := $(KIT_TIMING)/bad
+KIT_TIMING_BAD_RUN = $(call KIT_TIMING_ENV,kit,slow) KIT_TIMING_SPEF=$(2) KIT_TIMING_SDC=$(3) \
+	KIT_TIMING_RESULT=$(KIT_TIMING_BAD)/$(1).figures $(KIT_TIMING_CHECK)
+define kit_timing_case
+	mkdir -p $(KIT_TIMING_BAD)/$(1)
+	sed -f tests/cases/kit_timing_$(1).sed $(FUNC_SDC) > $(KIT_TIMING_BAD)/$(1)/rxbb_func.sdc
+	sed -f tests/cases/kit_timing_$(1).sed constraints/rxbb_common.sdc > $(KIT_TIMING_BAD)/$(1)/rxbb_common.sdc
+	if cmp -s $(FUNC_SDC) $(KIT_TIMING_BAD)/$(1)/rxbb_func.sdc && \
+	  cmp -s constraints/rxbb_common.sdc $(KIT_TIMING_BAD)/$(1)/rxbb_common.sdc; then \
+	  echo "kit-timing-$(1): tests/cases/kit_timing_$(1).sed changed neither constraint file"; exit 1; fi
+	$(call expect_fail,$(call KIT_TIMING_BAD_RUN,$(1),$(HANDOFF_SPEF_slow),$(KIT_TIMING_BAD)/$(1)/rxbb_func.sdc),kit-timing-$(1),$(2))
+
+endef
+
+kit-timing-bad:
+	rm -rf $(KIT_TIMING_BAD)
+	$(call kit_timing_case,period,kit-timing: FAIL: worst setup slack -)
+	$(call kit_timing_case,port,kit-timing: FAIL: the design reads with)
+	$(call expect_fail,$(call KIT_TIMING_BAD_RUN,missing,$(KIT_TIMING_BAD)/missing.spef,$(FUNC_SDC)),kit-timing-missing,FAIL: cannot read $(KIT_TIMING_BAD)/missing.spef)
+	echo "kit-timing-bad: all three bad inputs failed"
 
 # pin order of the newest final layout, as the hand-off writes it
 PINS_DB = $(call newest,$(ECO_RESULTS)/6_final.odb $(RESULTS)/6_final.odb)
@@ -293,10 +376,26 @@ drc-extra:
 CHECK_LEFS = $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_tech.lef \
 	$(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_stdcell.lef $(MACRO_LEFS)
 
+# the narrow revision's spares must carry the base's names
+CHECK_RUN = CHECK_CONFIG=flow/config.mk CHECK_LEFS="$(CHECK_LEFS)" \
+	$(if $(filter narrow,$(VARIANT)),CHECK_BASE_DIE_WIDTH=$(BASE_DIE_WIDTH) CHECK_BASE_SPARES=build/base/spares.txt) \
+	openroad -no_init -exit -threads $(THREADS) scripts/check_floorplan.tcl
 check: $(PLACED_DEF)
-	CHECK_DEF=$(PLACED_DEF) CHECK_CONFIG=flow/config.mk CHECK_LEFS="$(CHECK_LEFS)" \
-	$(if $(filter narrow,$(VARIANT)),CHECK_BASE_DIE_WIDTH=$(BASE_DIE_WIDTH)) \
-	  openroad -no_init -exit -threads $(THREADS) scripts/check_floorplan.tcl
+	CHECK_DEF=$(PLACED_DEF) CHECK_SPARES_OUT=$(BUILD)/spares.txt $(CHECK_RUN)
+
+# the check must fail on a spare flop without a clock and on a group short of a cell
+SPARES_BAD := $(VERIF)/spares_bad
+define spares_case
+	sed -f tests/cases/spares_$(1).sed $(PLACED_DEF) > $(SPARES_BAD)/$(1).def
+	if cmp -s $(PLACED_DEF) $(SPARES_BAD)/$(1).def; then echo "check-spares-$(1): tests/cases/spares_$(1).sed changed nothing"; exit 1; fi
+	$(call expect_fail,CHECK_DEF=$(SPARES_BAD)/$(1).def $(CHECK_RUN),check-spares-$(1),$(2))
+	rm -f $(SPARES_BAD)/$(1).def
+endef
+.PHONY: check-spares-bad
+check-spares-bad: $(PLACED_DEF)
+	mkdir -p $(SPARES_BAD)
+	$(call spares_case,unclocked,MISS: spare_000_flop_0 is clocked by nothing)
+	$(call spares_case,renamed,MISS: .* spare groups of 15 cells, 1 incomplete)
 
 # clock tree: insertion delay, skew and each macro's lead on its capture registers, at slow and fast
 CTS_DEF := $(BUILD)/cts.def
@@ -357,25 +456,67 @@ $(CONGESTION_PICTURE): $(CTS_DEF) scripts/congestion_map.tcl flow/fastroute.tcl
 	  || (tail -20 $(basename $@).log; exit 1)
 	grep -A9 'Final congestion report' $(basename $@).log
 
+# the router's own congestion report of its final global route, drawn over the final layout's macros, with
+# the hot regions listed. the narrow revision's regions are set against the base's report.
+CONGESTION_RPT ?= $(PNR_WORK)/reports/ihp-sg13g2/$(TOP)/base/congestion.rpt
+CONGESTION_OUT ?= $(BUILD)/congestion_report
+CONGESTION_REPORT = $(PYTHON_EXE) scripts/congestion_report.py --adjustments $(call FLOW_SETTING,FASTROUTE_TCL) \
+	--layers $(call FLOW_SETTING,MIN_ROUTING_LAYER)-$(call FLOW_SETTING,MAX_ROUTING_LAYER)
+CONGESTION_BASE_RPT ?= build/base/pnr/reports/ihp-sg13g2/$(TOP)/base/congestion.rpt
+CONGESTION_COMPARE = $(if $(filter narrow,$(VARIANT)),--compare $(CONGESTION_BASE_RPT))
+
+.PHONY: congestion-report congestion-report-bad
+congestion-report:
+	mkdir -p $(dir $(CONGESTION_OUT))
+	$(CONGESTION_REPORT) $(CONGESTION_COMPARE) $(CONGESTION_RPT) $(FINAL_DIR)/$(TOP).def $(CONGESTION_OUT).png \
+	  $(CHECK_LEFS) > $(CONGESTION_OUT).txt 2>&1 || (cat $(CONGESTION_OUT).txt; exit 1)
+	cat $(CONGESTION_OUT).txt
+
+# the report must fail on a garbled entry, on an empty report and on a missing one
+CONGESTION_BAD := $(VERIF)/congestion_bad
+CONGESTION_BAD_RUN = $(CONGESTION_REPORT) $(1) $(FINAL_DIR)/$(TOP).def $(CONGESTION_BAD)/bad.png $(CHECK_LEFS)
+congestion-report-bad:
+	rm -rf $(CONGESTION_BAD)
+	mkdir -p $(CONGESTION_BAD)
+	: > $(CONGESTION_BAD)/empty.rpt
+	$(call expect_fail,$(call CONGESTION_BAD_RUN,tests/cases/congestion_garbled.rpt),congestion-report-garbled,congestion-report: FAIL: tests/cases/congestion_garbled.rpt line 8: expected the bbox line)
+	$(call expect_fail,$(call CONGESTION_BAD_RUN,$(CONGESTION_BAD)/empty.rpt),congestion-report-empty,congestion-report: FAIL: .*empty.rpt holds no congestion entry)
+	$(call expect_fail,$(call CONGESTION_BAD_RUN,$(CONGESTION_BAD)/missing.rpt),congestion-report-missing,congestion-report: FAIL: cannot read .*missing.rpt)
+	test ! -e $(CONGESTION_BAD)/bad.png
+	echo "congestion-report-bad: all three bad inputs failed"
+
 clean:
 	rm -rf $(BUILD)/synth $(PNR_WORK) $(PLACED_DEF)
 
 # continuous integration: the function checks with coverage since the rtl freeze, the flow at full size
 # through routing, the early check of the placed layout, the layout and timing checks of the routed one,
 # and equivalence with the rtl; then the narrow revision through routing with its pin and macro check and
-# the layout checks of its configuration
+# the layout checks of its configuration. the function checks run beside the layout, and the narrow
+# revision's flow beside the base's tree and routing once the base is placed, on 4, 6 and 5 threads.
 SIGNOFF_CONFIG := $(if $(filter narrow,$(VARIANT)),signoff/rxbb_narrow.toml,signoff/rxbb.toml -D variant=$(VARIANT))
 SIGNOFF_OUT := build/signoff/$(VARIANT)
+.PHONY: ci-function ci-place ci-base ci-narrow
 ci:
-	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants,coverage -j $(THREADS) --out build/signoff/ci-function
-	$(MAKE) final check
-	signoff run $(SIGNOFF_CONFIG) --early $(PLACED_DEF) -j $(THREADS) --out build/signoff/ci-early
-	signoff run $(SIGNOFF_CONFIG) --only sdc,constrained,exceptions,placement,macros,grid,routing,antenna,slack \
-	  -j $(THREADS) --out build/signoff/ci-layout
-	$(MAKE) equiv
-	$(MAKE) VARIANT=narrow final check narrow-check
+	$(MAKE) -j3 --output-sync=target ci-function ci-base ci-narrow
+	$(MAKE) VARIANT=narrow check narrow-check
 	signoff run signoff/rxbb_narrow.toml --only placement,macros,grid,routing,antenna,slack,frozen \
 	  -j $(THREADS) --out build/signoff/ci-narrow
+
+ci-function:
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants,coverage -j 4 --out build/signoff/ci-function
+
+ci-place:
+	$(MAKE) THREADS=6 place
+
+ci-base: ci-place
+	$(MAKE) THREADS=6 final check
+	signoff run $(SIGNOFF_CONFIG) --early $(PLACED_DEF) -j 6 --out build/signoff/ci-early
+	signoff run $(SIGNOFF_CONFIG) --only sdc,constrained,exceptions,placement,macros,grid,routing,antenna,slack \
+	  -j 6 --out build/signoff/ci-layout
+	$(MAKE) THREADS=6 equiv
+
+ci-narrow: ci-place
+	$(MAKE) VARIANT=narrow THREADS=5 final
 
 # the whole sign-off of both revisions, the base first, since the narrow one starts from its database:
 # the flow to gds, the eco on the parasitics of a first timing run, the sign-off run and the project's
@@ -384,7 +525,7 @@ ci:
 # SIGNOFF_ARGS=--release holds the runs to the release bars.
 SIGNOFF_RECORD ?=
 SIGNOFF_ARGS ?= $(SIGNOFF_RECORD)
-REVISION_CHECKS = check clock-check reset-check reset-check-final scan-check idle-ratio equiv
+REVISION_CHECKS = check clock-check reset-check reset-check-final scan-check idle-ratio equiv kit-timing congestion-report
 ifeq ($(VARIANT),narrow)
 REVISION_CHECKS += narrow-check equiv-base
 endif
@@ -395,9 +536,10 @@ BASE_FINAL_NETLIST = $(call newest,build/base/pnr/results/ihp-sg13g2/$(TOP)/eco/
 equiv-base:
 	test -n "$(BASE_FINAL_NETLIST)" || { echo "$@: FAIL: no final netlist of the base, run make signoff first"; exit 1; }
 	$(MAKE) equiv EQUIV_REF_NETLIST=$(BASE_FINAL_NETLIST) EQUIV_NAME=equiv_base
+# a failing own check of the base still lets the narrow revision run, and fails the target at the end
 signoff:
-	$(MAKE) VARIANT=base signoff-revision
-	$(MAKE) VARIANT=narrow signoff-revision
+	status=0; $(MAKE) VARIANT=base signoff-revision || status=1; \
+	  $(MAKE) VARIANT=narrow signoff-revision || status=1; exit $$status
 
 # a release: both revisions signed off to the release bars from a clean checkout, and their hand-off views
 release:
@@ -410,5 +552,5 @@ signoff-revision:
 	signoff run $(SIGNOFF_CONFIG) --only slack -j $(THREADS) --out $(SIGNOFF_OUT)/pre-eco || true
 	test -s $(SIGNOFF_OUT)/pre-eco/parasitics/slow_1p08V_125C.spef
 	$(MAKE) eco
-	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) $(SIGNOFF_ARGS) --out $(SIGNOFF_OUT)/whole
-	$(MAKE) $(REVISION_CHECKS)
+	status=0; signoff run $(SIGNOFF_CONFIG) -j $(THREADS) $(SIGNOFF_ARGS) --out $(SIGNOFF_OUT)/whole || status=1; \
+	  $(MAKE) -k $(REVISION_CHECKS) || status=1; exit $$status

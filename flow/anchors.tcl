@@ -178,3 +178,6 @@ foreach gate [$block getInsts] {
   incr enables
 }
 utl::info FLW 945 "$enables enable registers beside their gates"
+
+# spare groups around the fixed cells
+source [file join [file dirname [info script]] spares.tcl]

@@ -15,11 +15,18 @@ export ADDITIONAL_GDS = $(foreach m,$(SRAMS),$(SRAM_REF)/gds/$(m).gds)
 export ADDITIONAL_LIBS = $(foreach m,$(SRAMS),$(SRAM_REF)/lib/$(m)_slow_1p08V_125C.lib)
 export LOAD_ADDITIONAL_FILES = 0
 
-# corners, the srams' fast view is characterized at -55 C
-export CORNERS = slow fast
+# corners, the srams' fast view is characterized at -55 C. repair times the cells' liberty of the flow
+# platform (revision 0.1.3, which sign-off reads) and of the kit (0.1.4, which chip integration reads),
+# and works to the worse of the two
+export CORNERS = slow fast kit_slow kit_fast
 export SLOW_LIB_FILES = $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
 	$(foreach m,$(SRAMS),$(SRAM_REF)/lib/$(m)_slow_1p08V_125C.lib)
 export FAST_LIB_FILES = $(PLATFORM_DIR)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
+	$(foreach m,$(SRAMS),$(SRAM_REF)/lib/$(m)_fast_1p32V_m55C.lib)
+KIT_CELL_LIB = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/lib
+export KIT_SLOW_LIB_FILES = $(KIT_CELL_LIB)/sg13g2_stdcell_slow_1p08V_125C.lib \
+	$(foreach m,$(SRAMS),$(SRAM_REF)/lib/$(m)_slow_1p08V_125C.lib)
+export KIT_FAST_LIB_FILES = $(KIT_CELL_LIB)/sg13g2_stdcell_fast_1p32V_m40C.lib \
 	$(foreach m,$(SRAMS),$(SRAM_REF)/lib/$(m)_fast_1p32V_m55C.lib)
 export LIB_FILES = $(SLOW_LIB_FILES)
 
@@ -66,6 +73,7 @@ export MAKE_TRACKS = $(FLOW_DIR)tracks.tcl
 export FOOTPRINT_TCL = $(FLOW_DIR)pins.tcl
 export MACRO_PLACEMENT_TCL = $(FLOW_DIR)floorplan.tcl
 export POST_FLOORPLAN_TCL = $(FLOW_DIR)scan_swap.tcl
+export REPAIR_SETTINGS = $(abspath $(FLOW_DIR)../tools/keep_logic.tcl)
 export PDN_TCL = $(FLOW_DIR)pdn.tcl
 export MACRO_PLACE_HALO = 20 20
 export REMOVE_ABC_BUFFERS = 1
@@ -81,6 +89,8 @@ export POST_GLOBAL_PLACE_SKIP_IO_TCL =
 else
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_DIR)scan_stitch.tcl
 endif
+# spare flops take their neighbours' clock once the cells are placed
+export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)spare_clocks.tcl
 export PLACE_DENSITY_LB_ADDON = 0.2
 export CAP_MARGIN = 10
 export SLEW_MARGIN = 10

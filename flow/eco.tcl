@@ -1,31 +1,38 @@
 # routed layout, timed on sign-off's parasitics
-foreach name {ECO_IN ECO_OUT ECO_SDC ECO_RC ECO_SPEF_SLOW ECO_SPEF_FAST ECO_SLOW_LIBS ECO_FAST_LIBS ECO_FILL_CELLS} {
+foreach name {ECO_IN ECO_OUT ECO_SDC ECO_RC ECO_SPEF_SLOW ECO_SPEF_FAST ECO_SLOW_LIBS ECO_FAST_LIBS ECO_KIT_SLOW_LIBS
+  ECO_KIT_FAST_LIBS ECO_FILL_CELLS} {
   if {![info exists ::env($name)] || $::env($name) eq ""} {
     utl::error FLW 960 "$name is not set"
   }
 }
-foreach file [list $::env(ECO_IN) $::env(ECO_SDC) $::env(ECO_RC) $::env(ECO_SPEF_SLOW) $::env(ECO_SPEF_FAST)] {
+foreach file [concat $::env(ECO_IN) $::env(ECO_SDC) $::env(ECO_RC) $::env(ECO_SPEF_SLOW) $::env(ECO_SPEF_FAST) \
+  $::env(ECO_SLOW_LIBS) $::env(ECO_FAST_LIBS) $::env(ECO_KIT_SLOW_LIBS) $::env(ECO_KIT_FAST_LIBS)] {
   if {![file readable $file]} {
     utl::error FLW 961 "cannot read $file"
   }
 }
 
-define_corners slow fast
-foreach lib $::env(ECO_SLOW_LIBS) {
-  read_liberty -corner slow $lib
-}
-foreach lib $::env(ECO_FAST_LIBS) {
-  read_liberty -corner fast $lib
+# the kit's cells (kit_slow, kit_fast) beside the flow's, on the same parasitics, so that the repair works to
+# the worse of the two liberty revisions
+define_corners slow fast kit_slow kit_fast
+foreach {corner libs} [list slow $::env(ECO_SLOW_LIBS) fast $::env(ECO_FAST_LIBS) \
+  kit_slow $::env(ECO_KIT_SLOW_LIBS) kit_fast $::env(ECO_KIT_FAST_LIBS)] {
+  foreach lib $libs {
+    read_liberty -corner $corner $lib
+  }
 }
 read_db $::env(ECO_IN)
 set ::clock_tree_built 1
 read_sdc $::env(ECO_SDC)
 source $::env(ECO_RC)
-read_spef -corner slow $::env(ECO_SPEF_SLOW)
-read_spef -corner fast $::env(ECO_SPEF_FAST)
+foreach {corner spef} [list slow $::env(ECO_SPEF_SLOW) fast $::env(ECO_SPEF_FAST) \
+  kit_slow $::env(ECO_SPEF_SLOW) kit_fast $::env(ECO_SPEF_FAST)] {
+  read_spef -corner $corner $spef
+}
 
-# the margins cover the difference between the flow's extraction and sign-off's
-set ::setup_margin 0.02
+# the margins cover the difference between the flow's extraction and sign-off's. setup is repaired to
+# 0.12 ns, because the kit's cell liberty, which chip integration reads, is aimed at 0.10 ns
+set ::setup_margin 0.12
 set ::hold_margin 0.05
 proc misses {} {
   set setup [sta::time_sta_ui [sta::worst_slack_cmd max]]

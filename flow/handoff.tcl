@@ -104,7 +104,16 @@ if {$::env(HANDOFF_STEP) eq "sdc_read"} {
   exit
 }
 
-# timing model from this corner's libraries and parasitics alone, so that no arc takes another corner's delay
+# timing model from this corner's libraries and parasitics alone, so that no arc takes another corner's delay.
+# the model is named by the revision in the header of the cells' liberty, the first library read.
+set file [open [lindex $::env(HANDOFF_LIBS) 0]]
+set header [read $file 4096]
+close $file
+if {![regexp {\$Revision:\s*([0-9]+)\.([0-9]+)\.([0-9]+)\s*\$} $header -> major minor patch]} {
+  puts "handoff: FAIL: no revision in the header of [lindex $::env(HANDOFF_LIBS) 0]"
+  exit 1
+}
+set model rxbb_${corner}_rev$major$minor$patch
 read_spef $::env(HANDOFF_SPEF)
 
 # model clocks with the propagated tree, test mode off and scan_en free so that its arcs are kept.
@@ -114,5 +123,5 @@ create_clock -name apb_clk -period 31.25 [get_ports apb_clk]
 set_propagated_clock [all_clocks]
 set_case_analysis 0 [get_ports test_mode]
 
-write_timing_model -library_name rxbb_$corner $out/rxbb_$corner.lib
-puts "handoff: timing model $corner"
+write_timing_model -library_name $model $out/$model.lib
+puts "handoff: timing model $model"

@@ -21,11 +21,34 @@ foreach blockage [$block getBlockages] {
   }
 }
 
-# every standard cell is placed again but the root clock gates, which the floorplan fixed by the clk pin;
-# the chains and the netlist stay the base's
+# a spare that drives logic outside its group is logic, and is placed as logic
+proc spare_in_use {inst} {
+  regexp {^(spare_[0-9]+_)} [$inst getName] -> group
+  foreach iterm [$inst getITerms] {
+    if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} continue
+    if {[llength [[$iterm getNet] getBTerms]]} {
+      return 1
+    }
+    foreach load [[$iterm getNet] getITerms] {
+      if {$load ne $iterm && ![string match $group* [[$load getInst] getName]]} {
+        return 1
+      }
+    }
+  }
+  return 0
+}
+
+# every standard cell is placed again but the root clock gates, which the floorplan fixed by the clk pin,
+# and the unused spares; the chains and the netlist stay the base's
 set unplaced 0
+set used_spares 0
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] isBlock]} continue
+  if {[string match spare_* [$inst getName]]} {
+    if {![spare_in_use $inst]} continue
+    $inst setDoNotTouch 0
+    incr used_spares
+  }
   if {[[$inst getMaster] getName] eq "sg13g2_slgcp_1" && [$inst getPlacementStatus] eq "FIRM"} {
     if {[[$inst getBBox] xMax] > [ord::microns_to_dbu $core_x1]} {
       utl::error FLW 964 "clock gate [$inst getName] lies in the ceded strip"
@@ -35,7 +58,7 @@ foreach inst [$block getInsts] {
   $inst setPlacementStatus NONE
   incr unplaced
 }
-utl::info FLW 962 "$unplaced standard cells unplaced"
+utl::info FLW 962 "$unplaced standard cells unplaced, $used_spares of them spares in use"
 
 # die, core, rows and tracks, with rows cut at the macros as the base's floorplan cuts them
 foreach row [$block getRows] {
@@ -62,7 +85,25 @@ for {set index 0} {$index < $rows} {incr index} {
 $block setCoreArea [odb::Rect $x0 $y0 [expr {$x0 + $sites * $site_width}] [expr {$y0 + $rows * $row_height}]]
 source $::env(MAKE_TRACKS)
 source $::env(FASTROUTE_TCL)
+
+# rows holding placed cells are not cut at the macros, so the spares stand aside while the rows are cut
+set kept_spares {}
+foreach inst [$block getInsts] {
+  if {[string match spare_* [$inst getName]] && [$inst getPlacementStatus] eq "FIRM"} {
+    lappend kept_spares [list $inst {*}[$inst getLocation] [$inst getOrient]]
+    $inst setPlacementStatus NONE
+  }
+}
 cut_rows
+foreach entry $kept_spares {
+  lassign $entry inst x y orient
+  $inst setOrient $orient
+  $inst setLocation $x $y
+  $inst setPlacementStatus FIRM
+}
+
+# spare groups in the ceded strip move into the core
+source [file join [file dirname [info script]] spares.tcl]
 
 # east pins move with the edge and keep their y; the other edges keep every coordinate
 set moved 0

@@ -293,7 +293,8 @@ proc reset_set_flops {} {
   set values [reset_values]
   set flops {}
   foreach inst [[ord::get_db_block] getInsts] {
-    if {[[$inst getMaster] getName] eq "sg13g2_sdfrbpq_1" && ![regexp {^u_reset\.} [$inst getName]] && [reset_forced $inst $values]} {
+    if {[[$inst getMaster] getName] eq "sg13g2_sdfrbpq_1" && ![regexp {^(u_reset\.|spare_)} [$inst getName]] &&
+        [reset_forced $inst $values]} {
       lappend flops $inst
     }
   }
@@ -311,8 +312,9 @@ proc pin_center {name} {
 
 # flops by clock domain
 set domains [dict create clk {} apb_clk {}]
+# spare flops stay off the chains
 foreach inst [$block getInsts] {
-  if {[[$inst getMaster] getName] ne "sg13g2_sdfrbpq_1"} continue
+  if {[[$inst getMaster] getName] ne "sg13g2_sdfrbpq_1" || [string match spare_* [$inst getName]]} continue
   set domain [flop_domain $inst]
   if {![dict exists $domains $domain]} {
     utl::error FLW 931 "[$inst getName] is clocked from '$domain', not clk or apb_clk"

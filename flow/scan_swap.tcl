@@ -32,3 +32,6 @@ foreach inst $flops {
   incr swapped
 }
 utl::info FLW 921 "$swapped flops swapped to sg13g2_sdfrbpq_1"
+
+# the router's repair settings, stored in the design for every later stage
+source $::env(REPAIR_SETTINGS)

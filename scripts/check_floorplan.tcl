@@ -330,6 +330,149 @@ foreach bterm [$block getBTerms] {
 }
 expect {[dict keys $supply_pins] eq "TopMetal1"} "supply pins on [dict keys $supply_pins]"
 
+# spare groups: complete, fixed, spread over the core and into every lane channel
+set spare_cells {tielo_0 flop_0 flop_1 tiehi_0 tielo_1 inv_0 inv_1 nand2 nor2 and2 or2 mux2 xor2 buf tiehi_1}
+set groups [dict create]
+set spare_names {}
+set loose 0
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![string match spare_* $name]} continue
+  if {![regexp {^spare_([0-9]+)_(.+)$} $name -> group cell] || $cell ni $spare_cells} {
+    miss "$name is not a spare cell of a group"
+    continue
+  }
+  lappend spare_names $name
+  dict lappend groups $group $inst
+  if {[$inst getPlacementStatus] ne "FIRM"} {
+    incr loose
+  }
+}
+set spare_names [lsort $spare_names]
+set incomplete 0
+dict for {group insts} $groups {
+  if {[llength $insts] != [llength $spare_cells]} {
+    incr incomplete
+  }
+}
+expect {[dict size $groups] >= 120 && $incomplete == 0} \
+  "[dict size $groups] spare groups of [llength $spare_cells] cells, $incomplete incomplete"
+expect {$loose == 0} "[llength $spare_names] spare cells, $loose not fixed"
+if {[info exists ::env(CHECK_SPARES_OUT)]} {
+  set file [open $::env(CHECK_SPARES_OUT) w]
+  puts $file [join $spare_names \n]
+  close $file
+}
+if {[info exists ::env(CHECK_BASE_SPARES)]} {
+  if {[catch {open $::env(CHECK_BASE_SPARES)} file]} {
+    miss "cannot read the base's spare list $::env(CHECK_BASE_SPARES)"
+  } else {
+    set base_names [lsort [split [string trim [read $file]] \n]]
+    close $file
+    expect {$base_names eq $spare_names} "spare cells by name equal the base's ([llength $base_names] there)"
+  }
+}
+
+# group centres, from each group's fixed cells
+set centres {}
+dict for {group insts} $groups {
+  set x 0
+  set y 0
+  foreach inst $insts {
+    set box [$inst getBBox]
+    incr x [expr {([$box xMin] + [$box xMax]) / 2}]
+    incr y [expr {([$box yMin] + [$box yMax]) / 2}]
+  }
+  lappend centres [list [expr {$x / [llength $insts]}] [expr {$y / [llength $insts]}]]
+}
+
+# each lane channel, between its fold pair, holds at least three groups on its free band
+for {set lane 0} {$lane < 6} {incr lane} {
+  set low [lindex [macro "^g_lane\\\\?\\\[$lane\\\\?\\\]\\.u_fold_lane\\.u_ram_set0"] 0]
+  set high [lindex [macro "^g_lane\\\\?\\\[$lane\\\\?\\\]\\.u_fold_lane\\.u_ram_set1"] 0]
+  if {$low eq "" || $high eq ""} {
+    miss "no fold pair for lane $lane"
+    continue
+  }
+  set count 0
+  foreach centre $centres {
+    lassign $centre x y
+    if {$x > [[$low getBBox] xMin] && $x < [[$low getBBox] xMax] && $y > [[$low getBBox] yMax] && $y < [[$high getBBox] yMin]} {
+      incr count
+    }
+  }
+  expect {$count >= 3} "lane $lane channel holds $count spare groups"
+}
+
+# every placed standard cell within reach of a group, looked up on a coarse grid of the centres
+set bin [ord::microns_to_dbu 200]
+set bins [dict create]
+foreach centre $centres {
+  dict lappend bins [expr {[lindex $centre 0] / $bin}],[expr {[lindex $centre 1] / $bin}] $centre
+}
+set spare_reach 200
+set farthest 0
+set farthest_cell ""
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock] || [$inst getPlacementStatus] in {NONE UNPLACED} || [string match spare_* [$inst getName]]} continue
+  if {[[$inst getMaster] getType] eq "CORE_SPACER"} continue
+  set box [$inst getBBox]
+  set x [expr {([$box xMin] + [$box xMax]) / 2}]
+  set y [expr {([$box yMin] + [$box yMax]) / 2}]
+  set nearest {}
+  for {set dx -2} {$dx <= 2} {incr dx} {
+    for {set dy -2} {$dy <= 2} {incr dy} {
+      set key [expr {$x / $bin + $dx}],[expr {$y / $bin + $dy}]
+      if {![dict exists $bins $key]} continue
+      foreach centre [dict get $bins $key] {
+        set distance [expr {hypot([lindex $centre 0] - $x, [lindex $centre 1] - $y)}]
+        if {$nearest eq "" || $distance < $nearest} {
+          set nearest $distance
+        }
+      }
+    }
+  }
+  if {$nearest eq ""} {
+    set nearest [ord::microns_to_dbu 400]
+  }
+  if {$nearest > $farthest} {
+    set farthest $nearest
+    set farthest_cell [$inst getName]
+  }
+}
+expect {[llength $centres] > 0 && $farthest <= [ord::microns_to_dbu $spare_reach]} \
+  "farthest cell from a spare group [um $farthest] um ($farthest_cell), limit $spare_reach um"
+
+# spare flops on their neighbours' clock nets, which clock other registers too
+set spare_clocks [dict create]
+set unclocked 0
+foreach name [lsearch -all -inline $spare_names spare_*_flop_*] {
+  set net [[[$block findInst $name] findITerm CLK] getNet]
+  set shared 0
+  if {$net ne "NULL"} {
+    foreach iterm [$net getITerms] {
+      if {[[$iterm getMTerm] getName] eq "CLK" && ![string match spare_* [[$iterm getInst] getName]]} {
+        set shared 1
+        break
+      }
+    }
+  }
+  if {!$shared} {
+    incr unclocked
+    if {$unclocked <= 5} {
+      miss "$name is clocked by [expr {$net eq "NULL" ? "nothing" : [$net getName]}], which clocks no register"
+    }
+    continue
+  }
+  dict incr spare_clocks [$net getName]
+}
+set flop_count [llength [lsearch -all $spare_names spare_*_flop_*]]
+expect {$unclocked == 0 && $flop_count == 2 * [dict size $groups]} \
+  "$flop_count spare flops on [dict size $spare_clocks] register clock nets, $unclocked without one"
+foreach {net count} [lsort -stride 2 -index 1 -integer -decreasing $spare_clocks] {
+  puts "      $count spare flops on $net"
+}
+
 # scan chains
 proc driver_of {net} {
   foreach iterm [$net getITerms] {
@@ -407,7 +550,7 @@ proc scan_loads {net} {
 
 set scan_flops 0
 foreach inst [$block getInsts] {
-  if {[[$inst getMaster] getName] in {sg13g2_sdfrbpq_1 sg13g2_sdfrbpq_2}} {
+  if {[[$inst getMaster] getName] in {sg13g2_sdfrbpq_1 sg13g2_sdfrbpq_2} && ![string match spare_* [$inst getName]]} {
     incr scan_flops
   }
 }

@@ -150,9 +150,15 @@ def main():
             fail(f"chain {index} mixes the domains {sorted(domains)}")
         table.append((index, length, domains.pop(), inversion))
 
-    off_chain = len(flops - seen)
+    # spare flops stay off the chains, held in capture by a tie cell on their scan enable
+    spares = {name for name in flops - seen if name.startswith("spare_")}
+    for name in sorted(spares):
+        tie = driver.get(instances[name][1].get("SCE"), ("", ""))[0]
+        if not instances.get(tie, ("",))[0].startswith("sg13g2_tielo"):
+            fail(f"spare flop {name} has its scan enable on {instances[name][1].get('SCE')}, not a tie-low cell")
+    off_chain = len(flops - seen - spares)
     if off_chain:
-        fail(f"{off_chain} of {len(flops)} scan flops lie on no chain")
+        fail(f"{off_chain} of {len(flops) - len(spares)} scan flops lie on no chain")
 
     with open(chains_path, "w") as report, open(plusargs_path, "w") as plusargs:
         report.write("chain length domain inverted\n")
@@ -161,7 +167,7 @@ def main():
             report.write(line + "\n")
             print(f"scan_chains: chain {index:2d} {length:5d} flops on {domain}" + (" inverted" if inversion else ""))
             plusargs.write(f"+length_{index}={length} +domain_{index}={domain} +inverted_{index}={inversion}\n")
-    print(f"scan_chains: {len(table)} chains, {len(seen)} flops, all scan flops chained")
+    print(f"scan_chains: {len(table)} chains, {len(seen)} flops, all scan flops chained but {len(spares)} spares")
 
 
 if __name__ == "__main__":

@@ -1,0 +1,1 @@
+s/\[get_ports nb_ready\]/[get_ports nb_rdy]/g

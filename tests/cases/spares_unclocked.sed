@@ -1,0 +1,1 @@
+s/ ( spare_000_flop_0 CLK )//
