@@ -489,9 +489,9 @@ clean:
 	rm -rf $(BUILD)/synth $(PNR_WORK) $(PLACED_DEF)
 
 # continuous integration: the function checks with coverage since the rtl freeze, the flow at full size
-# through routing, the early check of the placed layout, the layout and timing checks of the routed one,
-# and equivalence with the rtl; then the narrow revision through routing with its pin and macro check and
-# the layout checks of its configuration. the function checks run beside the layout, and the narrow
+# through routing and the eco, the early check of the placed layout, the layout and timing checks of the
+# final one, and equivalence with the rtl; then the narrow revision through routing and the eco with its pin
+# and macro check and the layout checks of its configuration. the function checks run beside the layout, and the narrow
 # revision's flow beside the base's tree and routing once the base is placed, on 4, 6 and 5 threads.
 SIGNOFF_CONFIG := $(if $(filter narrow,$(VARIANT)),signoff/rxbb_narrow.toml,signoff/rxbb.toml -D variant=$(VARIANT))
 SIGNOFF_OUT := build/signoff/$(VARIANT)
@@ -509,14 +509,14 @@ ci-place:
 	$(MAKE) THREADS=6 place
 
 ci-base: ci-place
-	$(MAKE) THREADS=6 final check
+	$(MAKE) THREADS=6 final-eco check
 	signoff run $(SIGNOFF_CONFIG) --early $(PLACED_DEF) -j 6 --out build/signoff/ci-early
 	signoff run $(SIGNOFF_CONFIG) --only sdc,constrained,exceptions,placement,macros,grid,routing,antenna,slack \
 	  -j 6 --out build/signoff/ci-layout
 	$(MAKE) THREADS=6 equiv
 
 ci-narrow: ci-place
-	$(MAKE) VARIANT=narrow THREADS=5 final
+	$(MAKE) VARIANT=narrow THREADS=5 final-eco
 
 # the whole sign-off of both revisions, the base first, since the narrow one starts from its database:
 # the flow to gds, the eco on the parasitics of a first timing run, the sign-off run and the project's
@@ -547,10 +547,14 @@ release:
 	$(MAKE) VARIANT=base handoff handoff-sdc-check
 	$(MAKE) VARIANT=narrow handoff handoff-sdc-check
 
-signoff-revision:
+# the flow to gds and the eco on the parasitics of a first timing run, whose verdict is not the sign-off
+.PHONY: final-eco
+final-eco:
 	$(MAKE) final
 	signoff run $(SIGNOFF_CONFIG) --only slack -j $(THREADS) --out $(SIGNOFF_OUT)/pre-eco || true
 	test -s $(SIGNOFF_OUT)/pre-eco/parasitics/slow_1p08V_125C.spef
 	$(MAKE) eco
+
+signoff-revision: final-eco
 	status=0; signoff run $(SIGNOFF_CONFIG) -j $(THREADS) $(SIGNOFF_ARGS) --out $(SIGNOFF_OUT)/whole || status=1; \
 	  $(MAKE) -k $(REVISION_CHECKS) || status=1; exit $$status
