@@ -20,8 +20,9 @@ $(NETLIST): $(RTL_FILES) $(RTL_LIST) $(FUNC_SDC) constraints/rxbb_common.sdc too
 	  $(SYNTH_DIR)/cells.rpt > $(SYNTH_AREA)
 	cat $(SYNTH_AREA)
 
-# layout stages run the stock flow on the router
-PNR_MAKE = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
+# layout stages run the stock flow on the router, one stage at a time even under make -j, because the
+# eco's report and gds goals depend on each other only through files
+PNR_MAKE = $(MAKE) -j1 --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
 	WORK_HOME=$(CURDIR)/$(PNR_WORK) OPENROAD_EXE=$(ROUTER) NUM_CORES=$(THREADS) \
 	SYNTH_AREA_FILE=$(CURDIR)/$(SYNTH_AREA) FUNC_SDC_FILE=$(CURDIR)/$(FUNC_SDC) \
 	CTS_ARGS="$(CTS_ARGS)"
