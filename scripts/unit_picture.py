@@ -21,6 +21,7 @@ UNITS = [
     ("NB receiver, scheduler", ("u_nb_rx", "u_sched"), "#e6b800"),
     ("results", ("u_results",), "#8c564b"),
     ("APB slave", ("u_apb",), "#e377c2"),
+    ("spare cells", ("spare",), "#000000"),
 ]
 OTHER_LABEL = "buffers, clock tree, other"
 OTHER_COLOUR = "#b0b0b0"
@@ -103,6 +104,8 @@ def unescape(name):
 
 
 def unit_of(name):
+    if name.startswith("spare_"):
+        return "spare"
     for part in re.split(r"[./]", unescape(name)):
         if part.startswith("u_"):
             return part
