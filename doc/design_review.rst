@@ -3,7 +3,8 @@ rxbb design review
 
 The plan was reviewed before design work by reviews that had only the
 requirements and the plan, each of which worked concrete cases through it.
-A later reading of the plan added the cases S1 to S5. Every case below held
+A later reading of the plan added the cases S1 to S5, and the review of the
+plan for release 1.1 (spare cells) the cases R10 to R12. Every case below held
 for the plan, and the plan and the specification were changed for each. The
 last column names the test or run that covers the case, and its state at the
 commit that this file belongs to.
@@ -97,6 +98,46 @@ commit that this file belongs to.
        2.38 ns at most, slow corner, run 09; 0.33 and 2.46 ns in run 10); the
        enable registers are placed one site from their gates on ordinary
        leaves (run 03).
+   * - R10
+     - A narrow revision that lays its own spare array fails its frozen logic
+       check: its start is the base's final layout with the base's spares,
+       and the narrow stage unplaces every standard cell but the root gates,
+       so a fresh array adds registers the start lacks, or leaves the base's
+       spares free for placement to delete, and after a metal-only fix a used
+       spare would be taken for a spare again.
+     - high
+     - The narrow revision keeps the base's spare instances, names and clock
+       connections, moves only the groups in the ceded strip, keeps them
+       FIRM, and places a spare whose output drives logic outside its group
+       as logic; groups are named by serial number.
+     - Sign-off's ``frozen`` check and the equivalence with the base's final
+       netlist on the narrow revision, and the floorplan check's count of
+       spare cells by name against the base's list (``make check``, runs 12
+       and 13).
+   * - R11
+     - A spare flop with a tied clock is an unclocked register at sign-off,
+       and an ungated spare flop cannot replace a register behind a root gate
+       without the gate's enable from the die centre.
+     - medium
+     - After global placement and before the tree, each spare flop takes the
+       clock net that most of its eight nearest registers share.
+     - Sign-off's ``constrained`` and ``clocks`` checks, the idle power ratio,
+       and the floorplan check's count of spare flops on each register clock
+       net (runs 12 and 13).
+   * - R12
+     - A regular 200 um array gives about 100 groups, misses most lane
+       channels, whose 70 um free bands fall on such a grid only in an 18 um
+       window of offsets, and leaves the channels' middles up to about 900 um
+       from a spare.
+     - medium
+     - A 180 um grid over the standard-cell area plus a row of groups on the
+       centre line of each lane channel (four each), of the CIR and context
+       channels and of the corridor between the CIR store and the fold
+       column; 155 groups.
+     - The floorplan check's count of groups in each lane channel and its
+       largest distance from a placed cell to a group (at most 200 um), with
+       ``make check-spares-bad`` failing on a renamed cell and an unclocked
+       flop (runs 12 and 13).
    * - S1
      - Port budgets leave out the clock insertion delay, and the reference
        clock of the budgets is not defined.
@@ -106,8 +147,10 @@ commit that this file belongs to.
        integration and the narrow revision is held to the base's.
      - Sign-off ``clocks`` and ``sdc`` (budgets counted from the mean
        arrival, port registers within 0.19 ns of it in runs 09 and 10); the
-       mean arrival per corner is in the integration notes, and the narrow
-       revision's lies within 0.09 ns of the base's at every corner (run 10).
+       mean arrival per corner is in the integration notes. The narrow
+       revision's lay within 0.09 ns of the base's at every corner in run 10;
+       in run 13 its ``clk`` arrives 0.187 ns later at the slow corner, which
+       is open.
    * - S2
      - A window whose start has passed either blocks the receiver until the
        time base wraps or opens late at a wrong phase.

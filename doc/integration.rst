@@ -8,8 +8,8 @@ for signals and TopMetal1 for their supply straps, which are also their supply
 pins. TopMetal2 is left to the chip, which routes its power grid and any
 signals over the block on that layer alone. Every figure below that is marked
 as measured comes from the layouts that ``make signoff`` built from a clean
-checkout of commit cd3eac8 and from their whole sign-off runs (runs 09 and
-10). The other figures follow from the flow's settings and hold for every
+checkout of commit e09e044 and from their whole sign-off runs (runs 12 and
+13). The other figures follow from the flow's settings and hold for every
 layout of the frozen outlines.
 
 Outline
@@ -32,8 +32,8 @@ full pass (specification, section Outline for freeze). It is smaller than the
 plan's estimate of about 9.1 mm2 of core because the placed area per cell is
 smaller than the plan assumed, not because there are fewer cells. The plan
 counted about 34 um2 a cell (3.4 mm2 for 100,000 cells), and the base's layout
-holds 101,080 placed cells (81,103 synthesized) in 1.827 mm2, about 18 um2 a
-cell (run 09). The narrow revision keeps the base's west edge, height and
+holds 106,138 placed cells (81,103 synthesized, 2,325 spare cells) in 1.900
+mm2, about 18 um2 a cell (run 12). The narrow revision keeps the base's west edge, height and
 margins and is the widest die on the 0.48 um site grid under 0.9 of the base's
 width.
 
@@ -90,12 +90,12 @@ budgeted at chip level.
 =======  ===============================  ===============================  ======
 Net      Base, static drop (measured)     Narrow, static drop (measured)   Limit
 =======  ===============================  ===============================  ======
-VDD      0.18% (2.19 mV)                  0.17% (2.06 mV)                       3%
-VSS      0.12% (1.40 mV)                  0.14% (1.71 mV)                       3%
+VDD      0.20% (2.41 mV)                  0.26% (3.09 mV)                       3%
+VSS      0.13% (1.55 mV)                  0.15% (1.85 mV)                       3%
 =======  ===============================  ===============================  ======
 
 The drops were computed at the power of the sustained workload
-(``test=workload``) at the typical corner, 114.6 mW in the base and 115.9 mW in
+(``test=workload``) at the typical corner, 116.9 mW in the base and 117.4 mW in
 the narrow revision. A grid fed at every point of every strap would read
 lower, so the figures depend on the pitch stated above.
 
@@ -115,7 +115,7 @@ Edge    Layer    Ports in order                                Span (measured)
 ======  =======  ============================================  ==============================
 west    Metal3   ``adc_i``, ``adc_q``, ``adc_valid``,          y = 1,037.82 to 1,104.18 um,
                  ``fe_gain``, ``fe_rx_en``                     0.84 um pitch
-east    Metal3   ``nb_data``, ``nb_ready``, ``nb_valid``       y = 1,074.78 to 1,129.38 um,
+east    Metal3   ``nb_data``, ``nb_ready``, ``nb_valid``       y = 1,080.66 to 1,135.26 um,
                                                                0.84 um pitch
 north   Metal2   ``apb_addr``, ``apb_clk``, ``apb_enable``,    x = 2,529.12 to 2,619.36 um,
                  ``apb_prot``, ``apb_rdata``, ``apb_ready``,   0.96 um pitch
@@ -129,7 +129,10 @@ south   Metal2   ``scan_out``                                  x = 2,029.92 to 2
 ======  =======  ============================================  ==============================
 
 The pin placer sets the spans after the first placement, inside the regions
-that the floorplan gives each group, so they moved with run 09's placement.
+that the floorplan gives each group, so they move with the placement. The
+east group of run 12 lies 5.88 um north of release 1.0's (y = 1,074.78 to
+1,129.38 um), because the spares changed the placement; the other groups
+kept release 1.0's coordinates.
 The north group lies between 0.55 and 0.85 of the base's die width and the
 south groups between 0.3 and 0.7, as the specification requires, and no
 north or south pin lies in the east tenth, so the narrow revision keeps them
@@ -175,25 +178,26 @@ neighbour (the ADC interface and the NB baseband on ``clk``, the APB master on
 ``apb_clk``) with a latency equal to the block's mean insertion delay at the
 same corner. Sign-off holds every register on a port path to within the
 larger of 3% of the period and 0.5 ns of that mean, and the largest distance
-measured was 0.184 ns in the base and 0.188 ns in the narrow revision
-(``clk``, slow corner).
+measured was 0.264 ns in the base and 0.186 ns in the narrow revision
+(slow corner).
 
 ==============  =======================  =======================  =======================  =======================
 Corner          Base ``clk``             Narrow ``clk``           Base ``apb_clk``         Narrow ``apb_clk``
 ==============  =======================  =======================  =======================  =======================
-slow            2.372 ns                 2.458 ns             1.182 ns                 1.138 ns
-typical         1.547 ns                 1.618 ns              0.761 ns                 0.723 ns
-fast            1.082 ns                 1.139 ns             0.519 ns                 0.486 ns
+slow            2.346 ns                 2.533 ns                 1.043 ns                 1.201 ns
+typical         1.518 ns                 1.635 ns                 0.660 ns                 0.762 ns
+fast            1.045 ns                 1.116 ns                 0.442 ns                 0.511 ns
 ==============  =======================  =======================  =======================  =======================
 
 The arrivals were measured in the functional mode with extracted parasitics by
-the whole sign-off runs of runs 09 and 10, after their ECOs. The narrow revision's arrivals lie within 0.09 ns of the
-base's at every corner (0.086 ns for ``clk`` at the slow corner), inside the
-0.10 ns to which the narrow revision is held, so a chip that takes either
-revision can keep one clock latency per neighbour; each revision's
-stand-alone constraints still count from its own tree.
-They move with every new clock tree and must be taken again from the sign-off
-run of the layout that is handed over.
+the whole sign-off runs of runs 12 and 13, after their ECOs. The narrow
+revision's ``clk`` arrives 0.187 ns later than the base's at the slow corner
+and its ``apb_clk`` 0.158 ns later, outside the 0.10 ns to which the
+specification holds it (in runs 09 and 10 the difference was 0.086 ns). A chip
+must therefore take the latency of the revision it holds, and cannot keep one
+clock latency per neighbour for both. Each revision's stand-alone constraints
+count from its own tree. The arrivals move with every new clock tree and must
+be taken again from the sign-off run of the layout that is handed over.
 
 Hand-off views
 --------------
@@ -207,8 +211,13 @@ File                        Content
 ==========================  ==================================================
 ``rxbb.gds``                final layout, signal pins on Metal2 and Metal3
 ``rxbb.lef``                abstract, each used layer blocked over the core
-``rxbb_slow.lib``           timing model at the slow corner (1.08 V, 125 C)
-``rxbb_fast.lib``           timing model at the fast corner (1.32 V, -40 C)
+``rxbb_slow_rev014.lib``    timing model at the slow corner (1.08 V, 125 C) with
+                            the kit's cell Liberty, revision 0.1.4, and
+                            ``rxbb_fast_rev014.lib`` at the fast corner (1.32 V,
+                            -40 C)
+``rxbb_slow_rev013.lib``    the same with the flow platform's cell Liberty,
+                            revision 0.1.3, which the sign-off command reads,
+                            and ``rxbb_fast_rev013.lib``
 ``rxbb.v``                  final netlist, ``rxbb_pg.v`` with supply pins
 ``rxbb_slow.spef``          sign-off parasitics at the slow corner, and
                             ``rxbb_fast.spef`` at the fast one
@@ -224,8 +233,9 @@ Each timing model is written in a session that holds only its own corner's
 libraries and parasitics, so that no arc takes the other corner's delay. The
 models time every port from the clock pin with the propagated tree, so their
 arcs include the insertion delay. They are written without a driving cell on
-the inputs, which the chip's own timing supplies. The views use the cells'
-Liberty that the flow and sign-off read.
+the inputs, which the chip's own timing supplies. Each model is named by the
+revision of the cells' Liberty it was written with (section Cell library
+revisions). The stand-alone constraints below hold for either revision.
 
 A chip-level run of the flat netlist reads the stand-alone constraints, not
 the project's: the project's files source the sign-off command's SDC
@@ -244,28 +254,108 @@ layout they were written from and must be taken again from ``make handoff``
 after any change to the layout. ``make handoff-sdc-check`` times the final
 layout at both corners with each file and with the project's constraints and
 fails unless the worst setup and hold slack and the slack at every port agree
-within 0.001 ns; on both revisions they agreed (runs 09 and 10).
+within 0.001 ns; on both revisions they agreed in runs 09 and 10, and
+``make release`` repeats the comparison.
+
+Cell library revisions
+----------------------
+
+The kit's cell Liberty is at revision 0.1.4 and the flow platform's copy at
+revision 0.1.3. The sign-off command times each revision of the block with
+0.1.3, and the project's script (``make kit-timing``) times the same final
+layouts with 0.1.4 on sign-off's parasitics, in both modes at the slow and fast
+corners, and fails on negative setup or hold. The flow's repairs and the ECO
+time both. The chip, which is timed with the kit as installed, should read the
+``rev014`` models or the flat netlist with the kit's Liberty; the ``rev013``
+models are those that match the sign-off runs. The figures with each revision
+are in the table at the end of these notes.
+
+Spare cells
+-----------
+
+Both revisions hold the same 155 groups of spare cells (2,325 instances,
+specification, section Spare cells), named ``spare_<group>_<cell>``, with
+every input tied to a tie cell of the group and every output open. The flops
+are clocked from the clock net of the registers around them and stay off the
+scan chains, with SCE tied low. The groups are FIRM in the database, and in
+the DEF they are FIXED. A metal-only fix connects a spare's inputs away from
+its tie cell and its output to the logic, so that only the metal and via
+layers change. The spares are not part of the synthesized netlist, so an
+equivalence check of a fixed netlist against new RTL treats the used spares
+as logic and the unused ones as dead.
+
+Fill and density
+----------------
+
+The block holds filler cells (``sg13g2_fill_1`` to ``sg13g2_fill_8``, no
+decoupling cells) in every free site of its rows, and no metal, active or
+polysilicon fill and no ``nofill`` marker. The SRAM macros' layouts hold no
+fill and no ``nofill`` marker either. Metal density was not checked at block
+level, as the sign-off DRC run notes for both revisions, and must be checked
+on the chip with the chip's fill in. The block asks for no keep-out of its
+own: the chip's fill may cover the block on every layer up to TopMetal2 at the
+kit's spacing from the block's shapes. Note that the sign-off parasitics and
+the timing models hold no fill, so the chip's timing of the block should be
+taken from an extraction with the fill in.
+
+Memory test
+-----------
+
+Nothing in the block tests its SRAMs in production. Every macro's BIST inputs
+are tied inactive in its wrapper, and no macro can be written from APB. The
+memories differ in what the chip can reach:
+
+================  =====  ====================================  ==========================================
+Memory            Count  Read from APB                         Written by
+================  =====  ====================================  ==========================================
+fold buffers      12     no                                    the fold, from the ADC samples of a window
+CIR store         4      ``CIR`` window, lags 0 to 191 of each  the correlator and detector
+                         macro's 256 words
+anchor contexts   2      ``CONTEXT`` window, all 64 words of    word A: each NB estimate word as received;
+                         each                                  word B: the start time and sample phase
+results           1      ``RESULTS`` window, all 256 entries    the detector, in window order
+================  =====  ====================================  ==========================================
+
+Only context word A takes data from outside the block: a tester can write a
+pattern to any of its 64 words through the NB port and read it back over APB,
+which makes a pattern test of that macro possible. Bits [63:58] of a word are
+its own address (the anchor index), and bits [26:24] cannot take 6 or 7,
+because such a word is discarded, so those bits are only partly covered. The other
+readable memories hold only what the data path writes, so they can be checked
+through functional patterns at best, and the CIR store's lags 192 to 255 and
+word B's unused bits cannot be read. The fold buffers cannot be read at all.
+A production memory test of the fold buffers, the CIR store, the results ring
+and word B therefore needs a BIST at chip level on the macros' BIST ports,
+which the block would have to bring out in a new revision.
 
 Figures of the two revisions
 ----------------------------
 
-All figures are measured, from the whole sign-off runs of runs 09 and 10 and
+All figures are measured, from the whole sign-off runs of runs 12 and 13 and
 the project's own checks on the same layouts. Setup is at the slow corner,
 hold at the fast and slow corners, both in the functional mode with 5% OCV.
+The first two timing rows use the cells' Liberty that sign-off reads
+(revision 0.1.3), and the next two the kit's (revision 0.1.4), from ``make
+kit-timing``.
 
 ==============================  ===============================  ===============================
-Figure                          Base (run 09)                    Narrow (run 10)
+Figure                          Base (run 12)                    Narrow (run 13)
 ==============================  ===============================  ===============================
 die                             3,194.88 x 2,007.18 um           2,875.20 x 2,007.18 um
 core                            3,164.16 x 1,976.94 um           2,844.48 x 1,976.94 um
-utilization, macros included    55.3%                            61.8%
-placed standard cells           101,080 (1.827 mm2)              102,361 (1.840 mm2)
-setup slack, slow               +0.269 ns                        +0.180 ns
-hold slack, fast and slow       +0.085 ns, +0.133 ns             +0.085 ns, +0.170 ns
-``clk`` insertion, own script   2.382 ns max, skew 0.296 ns      2.457 ns max, skew 0.325 ns
-SRAM clock lead, slow           0.584 to 0.763 ns                0.593 to 0.770 ns
-power at the workload           114.6 mW                         115.9 mW
-idle ratio                      6.51% (4.57 of 70.12 mW)         6.92% (4.95 of 71.50 mW)
-static IR drop, VDD and VSS     0.18%, 0.12%                     0.17%, 0.14%
+utilization, macros included    56.5%                            62.8%
+placed standard cells           106,138 (1.900 mm2)              106,377 (1.900 mm2)
+spare cells                     2,325 in 155 groups              the base's 2,325, by name
+setup slack, slow, 0.1.3        +0.241 ns                        +0.230 ns
+hold slack, fast and slow,      +0.103 ns, +0.233 ns             +0.107 ns, +0.242 ns
+0.1.3
+setup slack, slow, 0.1.4        +0.139 ns                        +0.130 ns
+hold slack, fast and slow,      +0.096 ns, +0.216 ns             +0.095 ns, +0.217 ns
+0.1.4
+``clk`` insertion, own script   2.419 ns max, skew 0.350 ns      2.545 ns max, skew 0.301 ns
+SRAM clock lead, slow           0.592 to 0.791 ns                0.591 to 0.792 ns
+power at the workload           116.9 mW                         117.4 mW
+idle ratio                      6.38% (4.60 of 72.18 mW)         6.43% (4.66 of 72.59 mW)
+static IR drop, VDD and VSS     0.20%, 0.13%                     0.26%, 0.15%
 signal pins                     277                              277, east edge moved
 ==============================  ===============================  ===============================

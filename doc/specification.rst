@@ -362,8 +362,9 @@ Ports. Port budgets count from the mean clock arrival at the block's
 registers, so the port reference clock is the block's own clock at its port
 registers, and the chip must deliver the neighbours' clock with the same
 latency. The mean arrival of each corner is handed to integration with each
-revision (integration notes), and the narrow revision is held to the base's
-figure. Inside the block, the ADC inputs have 6.01 - 2.4 - 0.18 = 3.43 ns,
+revision (integration notes), and the narrow revision is held to within 0.10
+ns of the base's figure. No check enforces it: runs 09 and 10 differed by
+0.086 ns, and runs 12 and 13 differ by 0.187 ns, which is open. Inside the block, the ADC inputs have 6.01 - 2.4 - 0.18 = 3.43 ns,
 the NB inputs 3.13 ns, the front-end outputs 2.83 ns and ``nb_ready`` 3.13 ns,
 which a register at the edge meets. The APB ports have 14 ns each way of a
 31.25 ns cycle. The APB read data is registered at the setup edge, because the
@@ -395,6 +396,19 @@ die.
 Placed timing at the slow corner, with scan flops, clock gates, OCV and
 uncertainty in, must be within 5% of the period (WNS of -0.30 ns or better)
 before routing is attempted. Long paths are fixed in the RTL.
+
+Cell library revisions. The kit's cell Liberty is at revision 0.1.4, which
+synthesis and the idle power script read. The flow platform's copy, which the
+sign-off command reads, is at revision 0.1.3, and its cells are faster, by
+about 0.1 to 0.2 ns on the slowest paths at the slow corner. Chip integration
+times the chip with the kit as installed, so the block must hold its targets
+with both. The flow's repairs after placement and after the tree, and the ECO,
+time four corners, the slow and fast corners of each revision, and repair to
+the worse of the two. The ECO repairs setup to 0.12 ns, because the aim at the
+slow corner with the kit's revision is +0.10 ns. ``make kit-timing`` times each
+final layout with either revision on sign-off's parasitics, in ``func`` and
+``shift`` at the slow and fast corners, one corner to a session, and fails on
+negative setup or hold with the kit's revision.
 
 Floorplan
 ---------
@@ -468,7 +482,8 @@ The outline is frozen at these figures with the RTL. The flow takes it by
 default, and ``FROZEN_OUTLINE=0`` sizes the core from synthesis as it did
 before the freeze. On the frozen outline the layout of run 09 holds 101,080
 standard cells of 1.827 mm2, 55.3% of the core with the macros, and passes
-sign-off.
+sign-off; with the spares and the repair on both Liberty revisions, run 12
+holds 106,138 cells of 1.900 mm2, 56.5%.
 
 Narrow revision
 ~~~~~~~~~~~~~~~
@@ -501,6 +516,64 @@ of setup, 20% of slew and capacitance), because its denser routing departs
 further from the flow's estimate (run 10). The sign-off configuration
 ``signoff/rxbb_narrow.toml`` keeps the base's limits and freezes the logic,
 the ports and the pin order against the base's final layout.
+
+Spare cells
+~~~~~~~~~~~
+
+Both revisions carry the same array of spare-cell groups, so that a late logic
+fix can be made in metal alone. A group holds what a small fix needs, in two
+rows of 3.78 um:
+
+==========  ======================================================  =========
+Row         Cells, west to east                                     Width
+==========  ======================================================  =========
+lower       ``tielo_0``, ``flop_0``, ``flop_1``, ``tiehi_0``        37.44 um
+upper       ``tielo_1``, ``inv_0``, ``inv_1``, ``nand2``, ``nor2``,  25.92 um
+            ``and2``, ``or2``, ``mux2``, ``xor2``, ``buf``,
+            ``tiehi_1``
+==========  ======================================================  =========
+
+The gates are the smallest drive of their kind (``sg13g2_inv_1`` to
+``sg13g2_xor2_1``, ``sg13g2_buf_1``), the flops are the design's own scan flop
+``sg13g2_sdfrbpq_1``, and the ties are ``sg13g2_tielo`` and ``sg13g2_tiehi``.
+Each instance is named ``spare_<group>_<cell>`` with a three-digit serial
+number, so that a change names the same cells in both revisions. Every input
+is tied: the flops' D, SCD and SCE low and RESET_B high, the gates' inputs low
+or high. A group has four tie cells rather than two, because the Liberty's
+fanout limit of 8 binds tie cells too, and each drives six inputs. Outputs are
+open. The flops stay off the scan chains.
+
+The groups are placed after the macros and the capture registers' anchors and
+before global placement, at FIRM status, so that placement works round them
+and repair neither moves nor removes them. The gates and ties are also
+``dont_touch``; the flops are not, because the tree builder stops on a
+``dont_touch`` register. The standard-cell area, the core less the macros and
+their halos, is about 4.1 mm2, so a grid of 180 um gives 4.1 / 0.0324 = about
+127 points. Of the 198 grid points in the core, those on a macro, a halo, a
+blockage or a channel are dropped, and 118 groups stand on the grid. A spare
+outside a channel between two macros reaches the channel's middle only
+through a mouth, so each channel gets a row of groups on its centre line,
+between its two bands of capture registers: four in each of the six lane
+channels, three in each of the two CIR channels, four in the context channel
+(whose soft blockage keeps other logic out but not fixed spares) and three in
+the corridor between the CIR store and the fold column's south-east macro,
+where both neighbouring grid points fall on halos. That is 37 channel groups
+and 155 in all, 2,325 cells of 0.0371 mm2, about 2% of the placed cells and
+0.6 point of utilization. No standard cell lies more than 200 um from the
+centre of a group, against the 127 um of an open grid, because the grid points
+on macros are missing.
+
+After global placement and before the clock tree, each spare flop is connected
+to the clock net that most of its eight nearest registers share: its unit's
+gated clock, or ``clk`` or ``apb_clk`` where the unit is ungated. This adds no
+idle power behind a gate, and a register added by a fix gets its unit's clock
+without a new wire. The narrow revision keeps the base's spares with their
+names and clock connections. Its stage leaves them placed, moves each group
+that lies in the ceded strip whole to the nearest free point of the narrow
+core, outside the channels, and keeps them FIRM. A spare whose output drives
+logic outside its group is logic, and the narrow stage places it as logic.
+The synthesized netlist does not change, and the spares are added by the
+flow.
 
 Power
 -----

@@ -51,6 +51,10 @@ Run    Commit or state             Stage        WNS ns   TNS ns    Hold ns  Over
 10     cd3eac8, narrow             whole run    +0.180   0         +0.085   12,890 (517)    0    1,840,045  61.8%
 11     fa91a76, base, release      whole run    +0.269   0         +0.085   8,882 (0)       0    1,826,738  55.3%
 11     fa91a76, narrow, release    whole run    +0.180   0         +0.085   12,890 (517)    0    1,840,045  61.8%
+12     e09e044, base, spares       slack        -0.918   -3.115    +0.077   13,669 (0)      0    n/r        n/r
+12     e09e044, base, spares       whole run    +0.241   0         +0.103   13,669 (0)      0    1,899,974  56.5%
+13     e09e044, narrow, spares     slack        -0.403   -0.730    +0.068   13,176 (0)      0    n/r        n/r
+13     e09e044, narrow, spares     whole run    +0.230   0         +0.107   13,176 (0)      0    1,900,435  62.8%
 =====  ==========================  ===========  =======  ========  =======  ==============  ===  =========  ====
 
 The rows of runs 02 to 04 ran on the working tree of this folder's flow
@@ -60,4 +64,9 @@ last line of the flow's repair after the tree. The slack rows of runs 09 and
 10 are sign-off's ``slack`` check alone on the routed layout before the ECO,
 on the working tree; their whole runs are one ``make signoff`` on a clean
 checkout, after the ECO. The narrow runs N1 to N5 are described in run 10's
-record, and N1 was only routed.
+record, and N1 was only routed. From run 12 on, overflow is the first global
+route's, as in the base's rows before, and the edges short of tracks are those
+of the route's final state. The bracketed figures of run 10 are the line of
+its twelfth extra iteration; its final state had no edge short of tracks (run
+12's record). Runs 12 and 13 are one ``make signoff`` on a clean checkout,
+whose slack rows are the first timing run before the ECO.
