@@ -173,7 +173,8 @@ Open and unchecked
   base's at the slow corner (2.533 against 2.346 ns), outside the 0.10 ns to
   which the specification holds it; in runs 09 and 10 it was 0.086 ns. No
   check enforces the figure, and the flow was not changed for it.
-* The kit's deck with its extra rules was not run on these layouts.
+* The kit's deck with its extra rules found no marker on run 12's GDS (862
+  rules, 2,863 s on 6 threads); it was not run on run 13's.
 * Metal density was not checked (sign-off notes it for both revisions).
 * The clock skew of the base rose from 0.291 to 0.411 ns, within the 0.6 ns
   limit.

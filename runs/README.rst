@@ -55,6 +55,8 @@ Run    Commit or state             Stage        WNS ns   TNS ns    Hold ns  Over
 12     e09e044, base, spares       whole run    +0.241   0         +0.103   13,669 (0)      0    1,899,974  56.5%
 13     e09e044, narrow, spares     slack        -0.403   -0.730    +0.068   13,176 (0)      0    n/r        n/r
 13     e09e044, narrow, spares     whole run    +0.230   0         +0.107   13,176 (0)      0    1,900,435  62.8%
+14     3246a85, base, release      whole run    +0.241   0         +0.103   13,669 (0)      0    1,899,974  56.5%
+14     3246a85, narrow, release    whole run    +0.230   0         +0.107   13,176 (0)      0    1,900,435  62.8%
 =====  ==========================  ===========  =======  ========  =======  ==============  ===  =========  ====
 
 The rows of runs 02 to 04 ran on the working tree of this folder's flow
