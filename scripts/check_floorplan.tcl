@@ -286,6 +286,105 @@ foreach bterm [$block getBTerms] {
 }
 pass "$signal_ports signal ports checked for side and span"
 
+# pin contract: edge, layer and centre of every signal pin as the hand-off's pin order gives them
+if {[info exists ::env(CHECK_PINS)]} {
+  set unit [expr {double([$block getDefUnits])}]
+  set layout_pins [dict create]
+  foreach bterm [$block getBTerms] {
+    set net [$bterm getNet]
+    set type [expr {$net eq "NULL" ? [$bterm getSigType] : [$net getSigType]}]
+    if {$type in {POWER GROUND}} continue
+    foreach bpin [$bterm getBPins] {
+      foreach box [$bpin getBoxes] {
+        if {[$box xMin] <= [$die xMin]} {
+          set edge west
+        } elseif {[$box xMax] >= [$die xMax]} {
+          set edge east
+        } elseif {[$box yMax] >= [$die yMax]} {
+          set edge north
+        } else {
+          set edge south
+        }
+        dict lappend layout_pins [$bterm getName] [list $edge [[$box getTechLayer] getName] \
+          [format %.3f [expr {([$box xMin] + [$box xMax]) / 2.0 / $unit}]] \
+          [format %.3f [expr {([$box yMin] + [$box yMax]) / 2.0 / $unit}]]]
+      }
+    }
+  }
+
+  set contract_pins [dict create]
+  set loaded 0
+  set garbled 0
+  if {[catch {open $::env(CHECK_PINS)} file]} {
+    miss "cannot read the pin contract $::env(CHECK_PINS)"
+  } else {
+    set lines [split [string trimright [read $file] \n] \n]
+    close $file
+    set header 0
+    set number 0
+    foreach line $lines {
+      incr number
+      if {[string match #* $line]} continue
+      if {!$header} {
+        if {$line ne "edge,pin,layer,x_um,y_um"} {
+          miss "$::env(CHECK_PINS) line $number is not the header edge,pin,layer,x_um,y_um"
+          incr garbled
+          break
+        }
+        set header 1
+        continue
+      }
+      set number_pattern {-?[0-9]+(?:\.[0-9]+)?}
+      if {![regexp "^(west|east|north|south),(\[^,\]+),(\[^,\]+),($number_pattern),($number_pattern)\$" \
+              $line -> edge name layer x y]} {
+        miss "$::env(CHECK_PINS) line $number not understood: $line"
+        incr garbled
+        continue
+      }
+      dict lappend contract_pins $name [list $edge $layer [format %.3f $x] [format %.3f $y]]
+    }
+    if {[dict size $contract_pins]} {
+      set loaded 1
+    } elseif {!$garbled} {
+      miss "$::env(CHECK_PINS) lists no pin"
+    }
+  }
+
+  # pins against a contract that was read
+  if {$loaded} {
+    set moved 0
+    dict for {name places} $layout_pins {
+      if {![dict exists $contract_pins $name]} {
+        incr moved
+        miss "pin $name is not in the pin contract"
+      } elseif {[lsort $places] ne [lsort [dict get $contract_pins $name]]} {
+        incr moved
+        miss "pin $name at [join $places {, }], the pin contract has [join [dict get $contract_pins $name] {, }]"
+      }
+    }
+    dict for {name places} $contract_pins {
+      if {![dict exists $layout_pins $name]} {
+        incr moved
+        miss "pin $name of the pin contract is not in the layout"
+      }
+    }
+    if {!$moved && !$garbled} {
+      pass "[dict size $layout_pins] signal pins at their edge, layer and centre in $::env(CHECK_PINS)"
+    }
+  }
+}
+
+# a final layout after a change in metal ends here: its placement, wires and chains are sign-off's and
+# the scan check's, and the sections below read a placed layout
+if {[info exists ::env(CHECK_FINAL)]} {
+  if {$misses} {
+    puts "check_floorplan: $misses misses"
+    exit 1
+  }
+  puts "check_floorplan: outline, macros and pins of the final layout met"
+  exit 0
+}
+
 # layers
 expect {[setting MIN_ROUTING_LAYER] in {Metal1 Metal2 Metal3} && [setting MAX_ROUTING_LAYER] eq "Metal5"} \
   "signals routed on [setting MIN_ROUTING_LAYER] to [setting MAX_ROUTING_LAYER]"
