@@ -231,6 +231,44 @@ if {!$macros} {
   fail "no macros"
 }
 
+# spare flops that a change in metal put to use, with their clock net and arrival
+set used_spares {}
+foreach inst [[ord::get_db_block] getInsts] {
+  if {![regexp {^spare_\d+_flop_\d$} [$inst getName]]} continue
+  set out [$inst findITerm Q]
+  if {$out eq "NULL" || [$out getNet] eq "NULL"} continue
+  set loads 0
+  foreach iterm [[$out getNet] getITerms] {
+    if {[$iterm isInputSignal]} {
+      incr loads
+    }
+  }
+  if {$loads} {
+    lappend used_spares $inst
+  }
+}
+if {[llength $used_spares]} {
+  puts ""
+  puts [format "%-18s %-22s %6s %9s %9s" "spare flop" "clock net" sinks "slow ns" "fast ns"]
+  foreach inst $used_spares {
+    set net [[$inst findITerm CLK] getNet]
+    set sinks 0
+    foreach iterm [$net getITerms] {
+      if {[$iterm isInputSignal]} {
+        incr sinks
+      }
+    }
+    set times [arrivals [get_pins [$inst getName]/CLK]]
+    set slow [expr {[dict exists $times slow] ? [lindex [dict get $times slow] 1] : "none"}]
+    set fast [expr {[dict exists $times fast] ? [lindex [dict get $times fast] 1] : "none"}]
+    if {$slow eq "none" || $fast eq "none"} {
+      fail "spare flop [$inst getName] in use has no propagated clock"
+      continue
+    }
+    puts [format "%-18s %-22s %6d %9.3f %9.3f" [$inst getName] [$net getName] $sinks $slow $fast]
+  }
+}
+
 if {$failures} {
   puts "clock_check: $failures failures"
   exit 1

@@ -1,5 +1,4 @@
 include = "signoff/rxbb.limits.toml"
-design = "design.json"
 
 [[macro]]
 name = "RM_IHPSG13_2P_256x32_c2_bm_bist"
