@@ -569,7 +569,8 @@ ci-narrow: ci-place
 # SIGNOFF_ARGS=--release holds the runs to the release bars.
 SIGNOFF_RECORD ?=
 SIGNOFF_ARGS ?= $(SIGNOFF_RECORD)
-REVISION_CHECKS = check clock-check reset-check reset-check-final scan-check idle-ratio equiv kit-timing congestion-report
+REVISION_CHECKS = check check-pins-bad clock-check reset-check reset-check-final scan-check idle-ratio equiv kit-timing \
+	congestion-report
 ifeq ($(VARIANT),narrow)
 REVISION_CHECKS += narrow-check equiv-base
 endif
@@ -651,7 +652,7 @@ check-change:
 	CHECK_DEF=$(FINAL_DIR)/$(TOP).def CHECK_PINS=$(PINS_CONTRACT) CHECK_FINAL=1 $(CHECK_RUN)
 
 # the change's sign-off and the project's checks on the changed layout
-CHANGE_CHECKS = check-change clock-check reset-check reset-check-final scan-check idle-ratio equiv kit-timing
+CHANGE_CHECKS = check-change clock-check reset-check reset-check-final scan-check idle-ratio equiv kit-timing masks-bad
 ifeq ($(VARIANT),narrow)
 CHANGE_CHECKS += narrow-check equiv-base
 endif

@@ -4,7 +4,8 @@ rxbb design review
 The plan was reviewed before design work by reviews that had only the
 requirements and the plan, each of which worked concrete cases through it.
 A later reading of the plan added the cases S1 to S5, and the review of the
-plan for release 1.1 (spare cells) the cases R10 to R12. Every case below held
+plan for release 1.1 (spare cells) the cases R10 to R12, and that of the plan
+for release 1.2 (a change of ``FE_GAIN`` in metal) the cases R13 to R16. Every case below held
 for the plan, and the plan and the specification were changed for each. The
 last column names the test or run that covers the case, and its state at the
 commit that this file belongs to.
@@ -138,6 +139,54 @@ commit that this file belongs to.
        largest distance from a placed cell to a group (at most 200 um), with
        ``make check-spares-bad`` failing on a renamed cell and an unclocked
        flop (runs 12 and 13).
+   * - R13
+     - The change's frozen check compares it only with make's rebuild of
+       release 1.1, so a rebuild that a new tool or kit revision moved by one
+       cell passes against itself while its metal no longer fits the masks.
+     - high
+     - A committed per-layer digest of each revision's release 1.1 GDS, from
+       a build of its commit; the change starts only when the rebuilt GDS
+       matches it on every layer, and a differing layer outside Metal1 to
+       Metal5 and Via1 to Via4 after the change stops the release.
+     - ``make masks-before`` and ``make masks-after`` in ``make CHANGE=1
+       change``, and ``make masks-bad`` (a moved Activ shape, a moved cell, a
+       missing top cell and a garbled digest fail; a moved Metal2 shape
+       passes only with the metal masks allowed).
+   * - R14
+     - Moving spare flop clocks onto ``clk`` leaves that already hold 8 sinks
+       breaks the fanout limit, and moving them onto the leaves of the port
+       registers delays ``fe_gain`` against its output budget; the narrow
+       revision's leaves differ.
+     - medium
+     - Spare flops already on ``clk`` first, then moves only onto register
+       leaves with fewer than 8 sinks that clock no port register, counted
+       on each revision's own database; the change stops if a touched net
+       would exceed 8 loads.
+     - Sign-off's ``electrical``, ``clocks`` and ``slack`` checks of
+       ``rxbb-eco-base`` and ``rxbb-eco-narrow``, and the change's report of
+       the moved sinks and their leaves.
+   * - R15
+     - Requested-gain flops outside the scan chains hold values that test
+       cannot control, so no stuck-at fault of the change can be tested.
+     - medium
+     - The six flops are stitched into the nearest chain link between two
+       ``clk`` registers, with their scan enable through a spare buffer on a
+       scan-enable net with room.
+     - ``make CHANGE=1 scan-check`` on both changed layouts (the longer
+       chain shifts end to end) and shift-mode hold in sign-off.
+   * - R16
+     - Reading back the requested gain cannot show which gain a window used:
+       a held write reads as if it had taken effect.
+     - medium
+     - A read of ``FE_GAIN`` returns the gain on the port, and the interface
+       states that a window's gain is the one set at the edge that raises
+       ``fe_rx_en`` and that a write completed at least one edge earlier
+       applies to it.
+     - Testbench runs ``gain`` (writes one edge before and at that edge, a
+       write inside abutting windows, a read while a write is held) and
+       ``gain_reset`` (either domain's reset while a write is held), with a
+       check in every run that ``fe_gain`` never moves while ``fe_rx_en``
+       was high.
    * - S1
      - Port budgets leave out the clock insertion delay, and the reference
        clock of the budgets is not defined.

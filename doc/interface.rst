@@ -171,10 +171,27 @@ again, and if its window overlaps the open one it is reported as overlapping.
 
 While a window is open the front end is enabled. ``fe_rx_en`` is set by the
 edge with T = T_start - 32 and cleared by the edge with T = T_last + 1, so it
-stays high between abutting windows. ``fe_gain`` follows the register
-``FE_GAIN``. It takes the new value of a write at some ``clk`` edge after the
-write's setup phase and no later than 16 ``clk`` cycles after the write
-completes.
+stays high between abutting windows.
+
+A write to ``FE_GAIN`` loads a requested gain, at a ``clk`` edge after the
+write's setup phase and before the write completes. ``fe_gain`` takes the
+requested gain at every ``clk`` edge before which ``fe_rx_en`` was low, and
+holds while it was high. The gain of a window is therefore the one that
+``fe_gain`` takes at the edge that raises ``fe_rx_en`` (T = T_start - 32), and
+it holds to T_last, across a run of abutting windows too. A write that
+completes at least one ``clk`` edge before that edge applies to the window. A
+write whose setup phase is sampled after that edge waits until ``fe_rx_en``
+has fallen, and ``fe_gain`` takes it at the edge with T = T_last + 2, the
+first after the one that clears ``fe_rx_en``. For a write between the two,
+whether it applies to the window or waits is free. Of several writes
+while the gain is held, the last one wins. A read of ``FE_GAIN`` returns the
+gain on the port, so a read that differs from the last value written shows
+that the write is still held.
+
+In releases 1.0 and 1.1, ``fe_gain`` takes a write at once, also while
+``fe_rx_en`` is high, so a write during a window changes the gain in the middle
+of its fold. The register map, reset values and read path are the same in
+every release.
 
 ``adc_valid`` low at an edge from T_start to T_last counts as six samples of
 zero and sets the result's GAP bit, even where the edge carries only part of the
@@ -257,7 +274,9 @@ Address     Name          Type  Contents
 ``0x0108``  PENDING_HI    RO    pending anchors 63 to 32
 ``0x010C``  NB_DROPS      RO    [7:0] words discarded by the NB receiver,
                                 saturating at 255
-``0x0110``  FE_GAIN       RW    [5:0] front-end gain; reset 0
+``0x0110``  FE_GAIN       RW    [5:0] front-end gain: a write loads the
+                                requested gain, a read returns ``fe_gain``
+                                (section Windows); reset 0
 ``0x0114``  TH_FACTOR     RW    [7:0] threshold factor; reset 16
 ``0x0118``  CIR_STATUS    RO    [1:0] slot of the newest complete CIR; bit 2:
                                 a CIR is complete; bit 3: a correlation or
@@ -335,7 +354,7 @@ A reset of the main domain alone (``rst_n`` low for at least four ``clk``
 edges) clears the timebase, every pending estimate and its anchor's valid bit,
 the open window (which gives no result), the correlator and detector, the CIR
 ring status, the result ring (both counters to zero), ``NB_DROPS``,
-``RES_LOST``, ``FE_GAIN`` and ``TH_FACTOR``. ``fe_rx_en`` and ``fe_gain`` are
+``RES_LOST``, ``FE_GAIN`` with its requested gain, and ``TH_FACTOR``. ``fe_rx_en`` and ``fe_gain`` are
 low, and ``nb_ready`` falls within four edges of the first edge at which
 ``rst_n`` is sampled low and stays low until the edge with T = 0. A word
 transferred after ``rst_n`` falls and before ``nb_ready`` falls is lost and is

@@ -575,6 +575,62 @@ logic outside its group is logic, and the narrow stage places it as logic.
 The synthesized netlist does not change, and the spares are added by the
 flow.
 
+Release 1.2 change in metal
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Release 1.2 holds a write to ``FE_GAIN`` as a requested gain while the front
+end is enabled (interface, section Windows). The RTL is frozen at release 1.1,
+so the change lives in ``eco/``: a patch of the window unit that adds the
+6-bit register ``gain_request`` and loads ``fe_gain`` from it at each edge
+before which ``fe_rx_en`` was low, and a patch of the testbench. Make applies
+them to a copy in ``build/change/src`` and synthesizes the copy as the
+reference for equivalence. The layout of each revision is changed on its
+release 1.1 final database by ``flow/change.tcl`` (``make CHANGE=1 change``),
+with spare cells alone:
+
+* Each bit's existing next-state logic, which loads a write and otherwise
+  holds, now drives a spare flop, the bit's requested gain. Its hold input
+  is moved from ``fe_gain`` to the spare flop's output, through the group's
+  spare inverter where the logic holds through an inverter that the read
+  path shares.
+* ``fe_gain``'s D comes from the group's ``mux2``, selecting the requested
+  gain while ``fe_rx_en`` is low and ``fe_gain`` while it is high, and the
+  group's ``and2`` with the active-low synchronous reset.
+* ``fe_rx_en`` reaches the six muxes through a chain of spare buffers, the
+  first beside its register so that the output port's path keeps its load,
+  hops of at most 300 um, then one buffer for each half of the muxes. Each
+  half's ``and2`` gates take the reset through a spare buffer from the
+  nearest strong net of the same reset tree.
+* A spare flop already on ``clk`` is used first; any other moves its clock
+  pin to a ``clk`` leaf within 70 um that has fewer than 8 sinks, clocks
+  registers only, clocks no port register and arrives within 0.25 ns of the
+  ``fe_gain`` registers. The script stops if any touched net would exceed 8
+  loads or have other than one driver.
+* The six flops are stitched into the chain link between two ``clk``
+  registers nearest them, away from synchronizers and the reset registers,
+  with their scan enable through a spare buffer on the nearest scan-enable
+  net with room.
+
+Cells are found by query: the ``fe_gain``, ``fe_rx_en`` and reset registers by
+name, the logic by tracing from them, spares by distance. No cell is added,
+removed, moved or resized. The touched nets lose their wires and are routed
+again incrementally, and the router may move neighbouring wires, so the change
+touches Metal1 to Metal5 and Via1 to Via4 and nothing else. The sign-off
+configuration ``signoff/rxbb_eco.toml`` (``rxbb-eco-base``,
+``rxbb-eco-narrow``) holds the cells, pins, outline, ports, TopVia1 and
+TopMetal1 against release 1.1's final layout and has goals of no added,
+removed, moved or resized cell.
+
+Each revision's release 1.1 GDS is recorded as a per-layer digest
+(``scripts/gds_layers.py``, ``eco/rxbb_<revision>_1.1.layers``, written from
+make release on a clean checkout of commit 3246a85). The change starts only
+when the rebuilt release 1.1 GDS has the same digest on every layer
+(``make masks-before``). After it, the layers whose digests differ are the
+masks to be remade, and a differing layer outside Metal1 to Metal5 and Via1
+to Via4 fails the change (``make masks-after``). The block's pins are held
+the same way to release 1.1's pin list of each revision
+(``eco/rxbb_<revision>_1.1_pins.csv``) by the floorplan check.
+
 Power
 -----
 

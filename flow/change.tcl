@@ -1,5 +1,4 @@
-# release 1.2 in metal: FE_GAIN writes load a requested gain held in six spare flops, and fe_gain takes it
-# only at edges before which fe_rx_en was low. the release 1.1 layout keeps every cell where it is.
+# release 1.1's final layout, with its libraries and constraints
 foreach name {CHANGE_IN CHANGE_OUT CHANGE_SDC CHANGE_RC CHANGE_REPORT CHANGE_SLOW_LIBS CHANGE_FAST_LIBS} {
   if {![info exists ::env($name)] || $::env($name) eq ""} {
     utl::error FLW 970 "$name is not set"
@@ -290,7 +289,6 @@ if {[llength $groups] < 6} {
   stop "only [llength $groups] free spare groups within 320 um of fe_gain"
 }
 
-# clk leaves beside the change: fewer than 8 sinks and no port register
 # port registers: those that drive an output or sample a data input through buffers and inverters only
 set port_registers [dict create]
 foreach bterm [$block getBTerms] {
@@ -314,6 +312,8 @@ foreach bterm [$block getBTerms] {
   }
 }
 note "[dict size $port_registers] port registers"
+
+# leaves of clk by the tree builder's names; gated clocks' leaves carry the gate's net name instead
 proc clk_leaf {net} {
   return [expr {[string match clknet_leaf_*_clk [$net getName]]}]
 }
