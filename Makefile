@@ -627,7 +627,12 @@ $(CHANGE_SRC)/%.sv: $(CHANGE_STAMP) ;
 # then its report, parasitics and gds as the flow writes them, and the masks that it changes
 RELEASE_RESULTS := $(RELEASE_BUILD)/pnr/results/ihp-sg13g2/$(TOP)/eco
 RELEASE_GDS := $(RELEASE_BUILD)/final/$(TOP).gds
-change: $(NETLIST) flow/change.tcl
+
+# nets whose capacitance the change raised to 80% of their driver's limit or more are routed again once,
+# because their release 1.1 routes can run far longer than needed beside the change's new wires
+CHANGE_VICTIMS = python3 scripts/change_victims.py --before $(RELEASE_BUILD)/final/$(TOP).spef \
+	--after $(ECO_RESULTS)/6_final.spef --def $(ECO_RESULTS)/6_final.def --lib $(CELL_SLOW_LIB) --fraction 0.8
+change: $(NETLIST) flow/change.tcl flow/change_reroute.tcl scripts/change_victims.py
 	test "$(CHANGE)" = 1 || { echo "change: FAIL: give CHANGE=1"; exit 1; }
 	test -s $(RELEASE_RESULTS)/6_final.odb || { echo "change: FAIL: no release 1.1 layout of $(VARIANT), run make VARIANT=$(VARIANT) final-eco"; exit 1; }
 	$(MAKE) masks-before
@@ -639,7 +644,16 @@ change: $(NETLIST) flow/change.tcl
 	CHANGE_REPORT=$(CURDIR)/$(BUILD)/change.txt \
 	CHANGE_SLOW_LIBS="$(CELL_SLOW_LIB) $(MACRO_SLOW_LIBS)" CHANGE_FAST_LIBS="$(CELL_FAST_LIB) $(MACRO_FAST_LIBS)" \
 	  $(TIME) $(call run_router,flow/change.tcl,$(ECO_RESULTS)/change.log)
-	$(TIME) $(PNR_MAKE) FLOW_VARIANT=eco do-6_report do-gds
+	$(TIME) $(PNR_MAKE) FLOW_VARIANT=eco do-6_report
+	$(CHANGE_VICTIMS) --out $(BUILD)/victims.txt | tee -a $(BUILD)/change.txt
+	if [ -s $(BUILD)/victims.txt ]; then \
+	  mv $(ECO_RESULTS)/6_1_fill.odb $(ECO_RESULTS)/6_1_change.odb && \
+	  CHANGE_IN=$(CURDIR)/$(ECO_RESULTS)/6_1_change.odb CHANGE_OUT=$(CURDIR)/$(ECO_RESULTS)/6_1_fill.odb \
+	  CHANGE_NETS=$(CURDIR)/$(BUILD)/victims.txt $(call run_router,flow/change_reroute.tcl,$(ECO_RESULTS)/reroute.log) && \
+	  grep 'FLW-0978' $(ECO_RESULTS)/reroute.log | tee -a $(BUILD)/change.txt && \
+	  $(PNR_MAKE) FLOW_VARIANT=eco do-6_report && \
+	  $(CHANGE_VICTIMS) --out $(BUILD)/victims_after.txt | tee -a $(BUILD)/change.txt; fi
+	$(TIME) $(PNR_MAKE) FLOW_VARIANT=eco do-gds
 	cp $(ECO_RESULTS)/6_1_fill.sdc $(ECO_RESULTS)/6_final.sdc
 	cp $(ECO_RESULTS)/6_final.def $(FINAL_DIR)/$(TOP).def
 	cp $(ECO_RESULTS)/6_final.spef $(FINAL_DIR)/$(TOP).spef

@@ -123,7 +123,7 @@ proc master_of {inst} {
 }
 
 proc is_repeater {inst} {
-  return [regexp {^sg13g2_(buf|inv)_} [master_of $inst]]
+  return [regexp {^sg13g2_(buf|inv|dlygate4sd[0-9])_} [master_of $inst]]
 }
 
 # nets reached from a register's output through buffers and inverters, with their polarity
@@ -699,9 +699,8 @@ foreach inst $request {
   note "clock [$inst getName] moved from [$net getName] to [$leaf getName], now [loads $leaf] sinks"
 }
 
-# scan: the six flops go into the chain link between two clk registers nearest them, away from
-# synchronizers and the reset registers, with their enables on the nearest scan-enable net with room, through
-# a spare buffer
+# scan: the six flops go into a chain link between two clk registers, away from synchronizers and the
+# reset registers, each with its enable on the nearest scan-enable net with room
 set sum_x 0
 set sum_y 0
 foreach inst $request {
@@ -710,68 +709,81 @@ foreach inst $request {
   incr sum_y $y
 }
 set request_center [list [expr {$sum_x / 6}] [expr {$sum_y / 6}]]
+proc chain_order {start} {
+  set order {}
+  set remaining $::request
+  set here $start
+  while {[llength $remaining] > 0} {
+    set nearest [lindex [lsort -real -index 1 [lmap inst $remaining {list $inst [distance [center $inst] $here]}]] 0 0]
+    lappend order $nearest
+    set here [center $nearest]
+    set remaining [lsearch -all -inline -not -exact $remaining $nearest]
+  }
+  return $order
+}
+
+# the link whose insertion adds the least wire, the six flops taken nearest first from its start
 set link ""
-set link_away ""
+set link_cost ""
 foreach inst [$block getInsts] {
   if {![[$inst getMaster] isSequential] || [regexp {^spare_|u_sync|reset} [$inst getName]]} continue
   set scan_in [$inst findITerm SCD]
   if {$scan_in eq "NULL" || [$scan_in getNet] eq "NULL" || ![clk_leaf [clock_net $inst]]} continue
+  if {[distance [center $inst] $request_center] > 600000} continue
   set from [driver [$scan_in getNet]]
   if {$from eq "NULL"} continue
   set previous [$from getInst]
   if {![[$previous getMaster] isSequential] || [$from getMTerm] eq "NULL" ||
       [[$from getMTerm] getName] ne "Q" || ![clk_leaf [clock_net $previous]] ||
       [regexp {^spare_|u_sync|reset} [$previous getName]]} continue
-  set away [expr {[distance [center $inst] $request_center] + [distance [center $previous] $request_center]}]
-  if {$link eq "" || $away < $link_away} {
+  set order [chain_order [center $previous]]
+  set cost [expr {[distance [center $previous] [center [lindex $order 0]]] +
+    [distance [center [lindex $order end]] [center $inst]] - [distance [center $previous] [center $inst]]}]
+  foreach one [lrange $order 0 end-1] two [lrange $order 1 end] {
+    set cost [expr {$cost + [distance [center $one] [center $two]]}]
+  }
+  if {$link eq "" || $cost < $link_cost} {
     set link [list $previous $inst]
-    set link_away $away
+    set link_cost $cost
   }
 }
 if {$link eq ""} {
   stop "no scan link between two clk registers"
 }
 lassign $link previous following
-set order {}
-set remaining $request
-set here [center $previous]
-while {[llength $remaining] > 0} {
-  set nearest [lindex [lsort -real -index 1 [lmap inst $remaining {list $inst [distance [center $inst] $here]}]] 0 0]
-  lappend order $nearest
-  set here [center $nearest]
-  set remaining [lsearch -all -inline -not -exact $remaining $nearest]
-}
+set order [chain_order [center $previous]]
 set chain_net [net_of $following SCD]
 foreach inst $order {
   move $inst SCD $chain_net
   set chain_net [net_of $inst Q]
 }
 move $following SCD $chain_net
-note "scan: [$previous getName] -> [join [lmap inst $order {$inst getName}] { -> }] -> [$following getName]"
+note "scan: [$previous getName] -> [join [lmap inst $order {$inst getName}] { -> }] -> [$following getName],\
+ [um $link_cost] um of added wire"
 
-set scan_enable ""
+set enable_nets {}
 dict for {name parity} [repeater_tree [[$block findBTerm scan_en] getNet]] {
   set net [$block findNet $name]
-  set from [driver $net]
-  if {$parity != 0 || $from eq "NULL" || [loads $net] >= $max_fanout} continue
-  set away [distance [center [$from getInst]] [center $following]]
-  if {$scan_enable eq "" || $away < $scan_away} {
-    set scan_enable $net
-    set scan_away $away
+  if {$parity == 0 && [driver $net] ne "NULL"} {
+    lappend enable_nets $net
   }
 }
-if {$scan_enable eq ""} {
-  stop "no scan-enable net with room for a load"
-}
-set scan_buffer [nearest [lmap group $bit_groups {
-  if {[unused [spare $group buf]]} {spare $group buf} else continue
-}] [center $following]]
-move $scan_buffer A $scan_enable
-set local_enable [output_net $scan_buffer X change_scan_enable]
 foreach inst $order {
-  move $inst SCE $local_enable
+  set best ""
+  foreach net $enable_nets {
+    if {[loads $net] >= $max_fanout} continue
+    set away [distance [center [[driver $net] getInst]] [center $inst]]
+    if {$best eq "" || $away < $best_away} {
+      set best $net
+      set best_away $away
+    }
+  }
+  if {$best eq ""} {
+    stop "no scan-enable net with room for [$inst getName]"
+  }
+  move $inst SCE $best
+  note "scan enable of [$inst getName] from [$best getName], driven [um $best_away] um away, now [loads $best] loads"
 }
-note "scan enable: [$scan_enable getName] through [$scan_buffer getName]"
 
 # every touched net with a load has one driver, and the fanout limit holds on it
 dict for {name net} $touched {
