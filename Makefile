@@ -624,7 +624,8 @@ $(CHANGE_STAMP): $(CHANGE_PATCHES) $(wildcard rtl/*.sv tb/*.sv model/*.sv)
 $(CHANGE_SRC)/%.sv: $(CHANGE_STAMP) ;
 
 # the change in metal on the revision's release 1.1 layout, whose gds must first match the masks' digests,
-# then its report, parasitics and gds as the flow writes them, and the masks that it changes
+# then its report, parasitics and gds as the flow writes them, a picture of its region, and the masks that
+# it changes
 RELEASE_RESULTS := $(RELEASE_BUILD)/pnr/results/ihp-sg13g2/$(TOP)/eco
 RELEASE_GDS := $(RELEASE_BUILD)/final/$(TOP).gds
 
@@ -632,7 +633,7 @@ RELEASE_GDS := $(RELEASE_BUILD)/final/$(TOP).gds
 # because their release 1.1 routes can run far longer than needed beside the change's new wires
 CHANGE_VICTIMS = python3 scripts/change_victims.py --before $(RELEASE_BUILD)/final/$(TOP).spef \
 	--after $(ECO_RESULTS)/6_final.spef --def $(ECO_RESULTS)/6_final.def --lib $(CELL_SLOW_LIB) --fraction 0.8
-change: $(NETLIST) flow/change.tcl flow/change_reroute.tcl scripts/change_victims.py
+change: $(NETLIST) flow/change.tcl flow/change_reroute.tcl scripts/change_victims.py scripts/change_picture.py
 	test "$(CHANGE)" = 1 || { echo "change: FAIL: give CHANGE=1"; exit 1; }
 	test -s $(RELEASE_RESULTS)/6_final.odb || { echo "change: FAIL: no release 1.1 layout of $(VARIANT), run make VARIANT=$(VARIANT) final-eco"; exit 1; }
 	$(MAKE) masks-before
@@ -658,6 +659,7 @@ change: $(NETLIST) flow/change.tcl flow/change_reroute.tcl scripts/change_victim
 	cp $(ECO_RESULTS)/6_final.def $(FINAL_DIR)/$(TOP).def
 	cp $(ECO_RESULTS)/6_final.spef $(FINAL_DIR)/$(TOP).spef
 	cp $(ECO_RESULTS)/6_final.gds $(FINAL_DIR)/$(TOP).gds
+	$(PYTHON_EXE) scripts/change_picture.py $(BUILD)/change.txt $(FINAL_DIR)/$(TOP).def $(BUILD)/change.png $(CHECK_LEFS)
 	$(MAKE) masks-after
 
 # the change's floorplan check on its final layout: outline, macros and pins, held to release 1.1's
