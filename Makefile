@@ -33,6 +33,7 @@ FUNC_SDC := constraints/rxbb_func.sdc
 SHIFT_SDC := constraints/rxbb_shift.sdc
 PNR_WORK := $(BUILD)/pnr
 RESULTS := $(PNR_WORK)/results/ihp-sg13g2/$(TOP)/base
+ECO_RESULTS := $(PNR_WORK)/results/ihp-sg13g2/$(TOP)/eco
 PLACED_DEF := $(BUILD)/placed.def
 FINAL_DIR := $(BUILD)/final
 STUB_FILE := $(BUILD)/stub/rxbb_stub.v
@@ -147,7 +148,6 @@ endif
 
 # last repairs on the routed layout against sign-off's parasitics, then its report and gds in place of final's
 ECO_SPEF_DIR ?= build/signoff/$(VARIANT)/pre-eco/parasitics
-ECO_RESULTS := $(PNR_WORK)/results/ihp-sg13g2/$(TOP)/eco
 eco: $(FINAL_DIR)/$(TOP).gds flow/eco.tcl
 	mkdir -p $(ECO_RESULTS)
 	cp $(RESULTS)/6_final.sdc $(ECO_RESULTS)/6_1_fill.sdc
@@ -593,7 +593,7 @@ signoff:
 # a release: both revisions and their changes signed off to the release bars from a clean checkout, and the
 # hand-off views of the changed layouts
 release:
-	$(MAKE) signoff SIGNOFF_ARGS="--release $(SIGNOFF_RECORD)"
+	$(MAKE) signoff SIGNOFF_ARGS=--release
 	$(MAKE) VARIANT=base CHANGE=1 handoff handoff-sdc-check
 	$(MAKE) VARIANT=narrow CHANGE=1 handoff handoff-sdc-check
 

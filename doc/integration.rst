@@ -129,10 +129,15 @@ south   Metal2   ``scan_out``                                  x = 2,029.92 to 2
 ======  =======  ============================================  ==============================
 
 The pin placer sets the spans after the first placement, inside the regions
-that the floorplan gives each group, so they move with the placement. The
-east group of run 12 lies 5.88 um north of release 1.0's (y = 1,074.78 to
-1,129.38 um), because the spares changed the placement; the other groups
-kept release 1.0's coordinates.
+that the floorplan gives each group, so they move with the placement. Between
+releases 1.0 and 1.1 the base's east group moved 5.88 um north (release 1.0:
+y = 1,074.78 to 1,129.38 um), because the spare cells changed the placement;
+the other groups kept release 1.0's coordinates. From release 1.1 on the pins
+are a fixed contract: release 1.1's pin list of each revision is committed
+(``eco/rxbb_base_1.1_pins.csv``, ``eco/rxbb_narrow_1.1_pins.csv``), and the
+floorplan check fails any later layout of that revision whose pins differ in
+edge, layer or centre (``make check``, and ``make CHANGE=1 check-change`` for
+release 1.2). Release 1.2 keeps every pin of release 1.1.
 The north group lies between 0.55 and 0.85 of the base's die width and the
 south groups between 0.3 and 0.7, as the specification requires, and no
 north or south pin lies in the east tenth, so the narrow revision keeps them
@@ -283,6 +288,41 @@ its tie cell and its output to the logic, so that only the metal and via
 layers change. The spares are not part of the synthesized netlist, so an
 equivalence check of a fixed netlist against new RTL treats the used spares
 as logic and the unused ones as dead.
+
+Release 1.2
+-----------
+
+Release 1.2 changes ``FE_GAIN`` in metal alone, on each revision's release
+1.1 layout: a write is held as a requested gain while ``fe_rx_en`` is high,
+and a read returns the gain on the port (interface document, section
+Windows). The ports, pins, outline, supply straps and every cell keep their
+release 1.1 places. Each revision's change uses 31 of its spare cells: six
+flops, six each of the ``mux2``, ``and2`` and ``inv_0`` gates, and seven
+buffers, and adds six flops to one scan chain. The hand-off of release 1.2 is
+written from the changed layouts into ``build/base/change/handoff`` and
+``build/narrow/change/handoff`` (``make CHANGE=1 handoff``), with the same
+files as below. Its timing models and stand-alone constraints replace release
+1.1's, because the change moves clock sinks and adds paths.
+
+The masks of release 1.1 stay valid for every layer below Metal1. Each
+revision's release 1.2 GDS differs from its release 1.1 GDS on the layers
+below, which are the masks to be remade, and on no other
+(``make CHANGE=1 masks-after`` against the committed digests of release 1.1):
+
+==========  =========================================================
+Revision    Masks to be remade
+==========  =========================================================
+base        Metal1, Via1, Metal2, Via2, Metal3, Via3, Metal4, Via4,
+            Metal5
+narrow      Metal1, Via1, Metal2, Via2, Metal3, Via3, Metal4, Via4,
+            Metal5
+==========  =========================================================
+
+Metal1 is among them because the router reaches the new connections' cell
+pins on Metal1 and the incremental route moves some neighbouring Metal1
+segments. The spare cells that the change did not use stay as they were, and
+the next change in metal can use them; the groups that this one used are
+listed in run 15's record.
 
 Fill and density
 ----------------

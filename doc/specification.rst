@@ -687,6 +687,15 @@ runs cover:
 * the latency from ``adc_*`` to the fold write, seen as the position of an
   impulse in the CIR and in the result's TIME.
 
+The release 1.2 bench (``eco/rxbb_tb.patch``) checks at every ``clk`` edge
+that ``fe_gain`` holds while ``fe_rx_en`` was high and otherwise equals a
+value that the requested gain may hold, and that a read of ``FE_GAIN``
+returns the port's gain. Two runs are added: ``gain`` (writes before, during
+and between windows, completing two, one and no edges before the edge that
+raises ``fe_rx_en``, two writes held through three abutting windows, reads
+while a write is held) and ``gain_reset`` (a main-domain and an APB-domain
+reset while a write is held, with an access in the first cycle after each).
+
 Short scripts of the project check what sign-off does not: a scan shift
 simulation through every chain of the final netlist, a four-state simulation
 in which no output is unknown after reset (on the RTL, the synthesized netlist
