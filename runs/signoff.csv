@@ -15,6 +15,38 @@ rxbb-base,setup_slack_ns,0.241037
 rxbb-base,synth_cells,81103
 rxbb-base,timed_endpoints,82397
 rxbb-base,wire_length_um,7.74447e+06
+rxbb-eco-base,bench_correlation_cycles,1007
+rxbb-eco-base,bench_idle_end_ns,37710
+rxbb-eco-base,bench_idle_start_ns,13670
+rxbb-eco-base,cell_area_um2,1.89997e+06
+rxbb-eco-base,core_area_um2,6.25535e+06
+rxbb-eco-base,die_area_um2,6.4127e+06
+rxbb-eco-base,excepted_endpoints,513
+rxbb-eco-base,exceptions,10
+rxbb-eco-base,hold_slack_ns,0.103197
+rxbb-eco-base,max_delays_ns,99.4471
+rxbb-eco-base,period_ns,6.0096
+rxbb-eco-base,power_mw,116.911
+rxbb-eco-base,setup_slack_ns,0.305674
+rxbb-eco-base,synth_cells,81509
+rxbb-eco-base,timed_endpoints,82427
+rxbb-eco-base,wire_length_um,7.75879e+06
+rxbb-eco-narrow,bench_correlation_cycles,1007
+rxbb-eco-narrow,bench_idle_end_ns,37710
+rxbb-eco-narrow,bench_idle_start_ns,13670
+rxbb-eco-narrow,cell_area_um2,1.90044e+06
+rxbb-eco-narrow,core_area_um2,5.62337e+06
+rxbb-eco-narrow,die_area_um2,5.77104e+06
+rxbb-eco-narrow,excepted_endpoints,513
+rxbb-eco-narrow,exceptions,10
+rxbb-eco-narrow,hold_slack_ns,0.113038
+rxbb-eco-narrow,max_delays_ns,99.4471
+rxbb-eco-narrow,period_ns,6.0096
+rxbb-eco-narrow,power_mw,117.428
+rxbb-eco-narrow,setup_slack_ns,0.23057
+rxbb-eco-narrow,synth_cells,81509
+rxbb-eco-narrow,timed_endpoints,82427
+rxbb-eco-narrow,wire_length_um,7.6659e+06
 rxbb-narrow,bench_correlation_cycles,1007
 rxbb-narrow,bench_idle_end_ns,37710
 rxbb-narrow,bench_idle_start_ns,13670
