@@ -7,10 +7,11 @@ the east tenth of the base's die at full height. Both use Metal1 to Metal5
 for signals and TopMetal1 for their supply straps, which are also their supply
 pins. TopMetal2 is left to the chip, which routes its power grid and any
 signals over the block on that layer alone. Every figure below that is marked
-as measured comes from the layouts that ``make signoff`` built from a clean
-checkout of commit e09e044 and from their whole sign-off runs (runs 12 and
-13). The other figures follow from the flow's settings and hold for every
-layout of the frozen outlines.
+as measured comes from release 1.2, the layouts that ``make release`` built
+from a clean checkout of commit ab5fd20, and from their whole sign-off runs
+(run 15); where release 1.2 left a figure of release 1.1 unchanged, runs 12
+and 13 measured it first. The other figures follow from the flow's settings
+and hold for every layout of the frozen outlines.
 
 Outline
 -------
@@ -349,8 +350,8 @@ memories differ in what the chip can reach:
 Memory            Count  Read from APB                         Written by
 ================  =====  ====================================  ==========================================
 fold buffers      12     no                                    the fold, from the ADC samples of a window
-CIR store         4      ``CIR`` window, lags 0 to 191 of each  the correlator and detector
-                         macro's 256 words
+CIR store         4      ``CIR`` window, lags 0 to 191 of      the correlator and detector
+                         each macro's 256 words
 anchor contexts   2      ``CONTEXT`` window, all 64 words of    word A: each NB estimate word as received;
                          each                                  word B: the start time and sample phase
 results           1      ``RESULTS`` window, all 256 entries    the detector, in window order
@@ -371,31 +372,33 @@ which the block would have to bring out in a new revision.
 Figures of the two revisions
 ----------------------------
 
-All figures are measured, from the whole sign-off runs of runs 12 and 13 and
-the project's own checks on the same layouts. Setup is at the slow corner,
-hold at the fast and slow corners, both in the functional mode with 5% OCV.
-The first two timing rows use the cells' Liberty that sign-off reads
+All figures are measured, from the whole sign-off runs of release 1.2 (run
+15) and the project's own checks on the same layouts. Setup is at the slow
+corner, hold at the fast and slow corners, both in the functional mode with
+5% OCV. The first two timing rows use the cells' Liberty that sign-off reads
 (revision 0.1.3), and the next two the kit's (revision 0.1.4), from ``make
-kit-timing``.
+kit-timing``. Release 1.1's figures are in run 15's record.
 
 ==============================  ===============================  ===============================
-Figure                          Base (run 12)                    Narrow (run 13)
+Figure                          Base (run 15)                    Narrow (run 15)
 ==============================  ===============================  ===============================
 die                             3,194.88 x 2,007.18 um           2,875.20 x 2,007.18 um
 core                            3,164.16 x 1,976.94 um           2,844.48 x 1,976.94 um
 utilization, macros included    56.5%                            62.8%
 placed standard cells           106,138 (1.900 mm2)              106,377 (1.900 mm2)
-spare cells                     2,325 in 155 groups              the base's 2,325, by name
-setup slack, slow, 0.1.3        +0.241 ns                        +0.230 ns
-hold slack, fast and slow,      +0.103 ns, +0.233 ns             +0.107 ns, +0.242 ns
+spare cells                     2,325 in 155 groups, 31 used     the base's 2,325, by name, 31
+                                by release 1.2                   used by release 1.2
+setup slack, slow, 0.1.3        +0.306 ns                        +0.231 ns
+hold slack, fast and slow,      +0.103 ns, +0.233 ns             +0.113 ns, +0.242 ns
 0.1.3
-setup slack, slow, 0.1.4        +0.139 ns                        +0.130 ns
-hold slack, fast and slow,      +0.096 ns, +0.216 ns             +0.095 ns, +0.217 ns
+setup slack, slow, 0.1.4        +0.045 ns (``fe_gain[0]``)       +0.130 ns
+hold slack, fast and slow,      +0.096 ns, +0.216 ns             +0.096 ns, +0.217 ns
 0.1.4
-``clk`` insertion, own script   2.419 ns max, skew 0.350 ns      2.545 ns max, skew 0.301 ns
+``clk`` insertion, own script   2.419 ns max, skew 0.350 ns      2.573 ns max, skew 0.330 ns
 SRAM clock lead, slow           0.592 to 0.791 ns                0.591 to 0.792 ns
 power at the workload           116.9 mW                         117.4 mW
-idle ratio                      6.38% (4.60 of 72.18 mW)         6.43% (4.66 of 72.59 mW)
+idle ratio                      6.42% (4.63 of 72.05 mW)         6.48% (4.70 of 72.55 mW)
 static IR drop, VDD and VSS     0.20%, 0.13%                     0.26%, 0.15%
-signal pins                     277                              277, east edge moved
+signal pins                     277, release 1.1's               277, release 1.1's, east edge
+                                                                 moved from the base
 ==============================  ===============================  ===============================

@@ -528,9 +528,9 @@ rows of 3.78 um:
 Row         Cells, west to east                                     Width
 ==========  ======================================================  =========
 lower       ``tielo_0``, ``flop_0``, ``flop_1``, ``tiehi_0``        37.44 um
-upper       ``tielo_1``, ``inv_0``, ``inv_1``, ``nand2``, ``nor2``,  25.92 um
-            ``and2``, ``or2``, ``mux2``, ``xor2``, ``buf``,
-            ``tiehi_1``
+upper       ``tielo_1``, ``inv_0``, ``inv_1``, ``nand2``,            25.92 um
+            ``nor2``, ``and2``, ``or2``, ``mux2``, ``xor2``,
+            ``buf``, ``tiehi_1``
 ==========  ======================================================  =========
 
 The gates are the smallest drive of their kind (``sg13g2_inv_1`` to
