@@ -554,7 +554,8 @@ ci-base: ci-place
 	signoff run $(SIGNOFF_CONFIG) --only sdc,constrained,exceptions,placement,macros,grid,routing,antenna,slack \
 	  -j 6 --out build/signoff/ci-layout
 	$(MAKE) THREADS=6 equiv
-	$(MAKE) CHANGE=1 THREADS=6 change check-change
+	$(MAKE) CHANGE=1 THREADS=6 change
+	$(MAKE) CHANGE=1 THREADS=6 check-change
 	signoff run signoff/rxbb_eco.toml -D variant=base --only $(CHANGE_CI_CHECKS) -j 6 --out build/signoff/ci-eco-base
 	$(MAKE) CHANGE=1 THREADS=6 equiv scan-check
 
