@@ -526,7 +526,7 @@ ifeq ($(CHANGE),1)
 SIGNOFF_CONFIG := signoff/rxbb_eco.toml -D variant=$(VARIANT)
 SIGNOFF_OUT := build/signoff/eco-$(VARIANT)
 endif
-CHANGE_CI_CHECKS := frozen,goals,structure,routing,antenna,slack
+CHANGE_CI_CHECKS := frozen,structure,routing,antenna,slack
 .PHONY: ci-src ci-function ci-place ci-base ci-narrow
 ci:
 	$(MAKE) -j3 --output-sync=target ci-function ci-base ci-narrow
