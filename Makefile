@@ -578,10 +578,39 @@ endif
 
 # the narrow revision against the base's final netlist
 BASE_FINAL_NETLIST = $(call newest,build/base$(CHANGE_PATH)/pnr/results/ihp-sg13g2/$(TOP)/eco/6_final.v build/base$(CHANGE_PATH)/pnr/results/ihp-sg13g2/$(TOP)/base/6_final.v)
+EQUIV_NAMES := $(BUILD)/equiv_names
 .PHONY: equiv-base
+ifneq ($(CHANGE),1)
 equiv-base:
 	test -n "$(BASE_FINAL_NETLIST)" || { echo "$@: FAIL: no final netlist of the base, run make signoff first"; exit 1; }
 	$(MAKE) equiv EQUIV_REF_NETLIST=$(BASE_FINAL_NETLIST) EQUIV_NAME=equiv_base
+else
+# the two changes took different spare flops for the requested gain, so that no register pairs with its
+# counterpart by name; copies of both netlists give those flops the same names from each change's report
+equiv-base: change-names-bad
+	test -n "$(BASE_FINAL_NETLIST)" || { echo "$@: FAIL: no final netlist of the base, run make signoff first"; exit 1; }
+	test -s build/base/change/change.txt || { echo "$@: FAIL: no change report of the base"; exit 1; }
+	test -s $(BUILD)/change.txt || { echo "$@: FAIL: no change report of $(VARIANT)"; exit 1; }
+	mkdir -p $(EQUIV_NAMES)
+	$(PYTHON_EXE) scripts/change_names.py build/base/change/change.txt $(BASE_FINAL_NETLIST) > $(EQUIV_NAMES)/base.v
+	$(PYTHON_EXE) scripts/change_names.py $(BUILD)/change.txt $(EQUIV_NETLIST) > $(EQUIV_NAMES)/$(VARIANT).v
+	$(MAKE) equiv EQUIV_REF_NETLIST=$(EQUIV_NAMES)/base.v EQUIV_NETLIST=$(EQUIV_NAMES)/$(VARIANT).v EQUIV_NAME=equiv_base
+endif
+
+# the renaming fails on a report that lacks a bit and on a flop that the netlist does not declare
+.PHONY: change-names-bad
+change-names-bad:
+	test -s $(BUILD)/change.txt || { echo "$@: FAIL: no change report of $(VARIANT)"; exit 1; }
+	mkdir -p $(EQUIV_NAMES)
+	grep -v 'fe_gain\\\[3\\\]' $(BUILD)/change.txt > $(EQUIV_NAMES)/no_bit3.txt
+	! cmp -s $(BUILD)/change.txt $(EQUIV_NAMES)/no_bit3.txt
+	if $(PYTHON_EXE) scripts/change_names.py $(EQUIV_NAMES)/no_bit3.txt $(EQUIV_NETLIST) > /dev/null 2> $(EQUIV_NAMES)/no_bit3.out; then \
+	  echo "$@: the renaming passed a report without bit 3"; exit 1; fi
+	grep -q 'FAIL: .*names no flop for bit 3' $(EQUIV_NAMES)/no_bit3.out || { cat $(EQUIV_NAMES)/no_bit3.out; echo "$@: failed, but not for bit 3"; exit 1; }
+	if $(PYTHON_EXE) scripts/change_names.py $(BUILD)/change.txt scripts/change_names.py > /dev/null 2> $(EQUIV_NAMES)/no_flop.out; then \
+	  echo "$@: the renaming passed a file that declares no flop"; exit 1; fi
+	grep -q 'FAIL: .*declares spare_[0-9]*_flop_[01] 0 times' $(EQUIV_NAMES)/no_flop.out || { cat $(EQUIV_NAMES)/no_flop.out; echo "$@: failed, but not on an undeclared flop"; exit 1; }
+	echo "$@: both bad inputs failed"
 
 # a failing own check of the base still lets the narrow revision run, and fails the target at the end. the
 # release 1.2 change of each revision follows the release 1.1 layouts, the base's first.
