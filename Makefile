@@ -535,6 +535,7 @@ ci:
 	  -j $(THREADS) --out build/signoff/ci-narrow
 	$(MAKE) VARIANT=narrow CHANGE=1 check-change
 	signoff run signoff/rxbb_eco.toml -D variant=narrow --only $(CHANGE_CI_CHECKS) -j $(THREADS) --out build/signoff/ci-eco-narrow
+	$(MAKE) VARIANT=narrow CHANGE=1 equiv-base
 
 ci-src:
 	$(MAKE) CHANGE=1 change-src
