@@ -8,7 +8,7 @@ for signals and TopMetal1 for their supply straps, which are also their supply
 pins. TopMetal2 is left to the chip, which routes its power grid and any
 signals over the block on that layer alone. Every figure below that is marked
 as measured comes from release 1.2, the layouts that ``make release`` built
-from a clean checkout of commit ab5fd20, and from their whole sign-off runs
+from a clean checkout of commit 4c4fd1a, and from their whole sign-off runs
 (run 15); where release 1.2 left a figure of release 1.1 unchanged, runs 12
 and 13 measured it first. The other figures follow from the flow's settings
 and hold for every layout of the frozen outlines.
@@ -352,9 +352,9 @@ Memory            Count  Read from APB                         Written by
 fold buffers      12     no                                    the fold, from the ADC samples of a window
 CIR store         4      ``CIR`` window, lags 0 to 191 of      the correlator and detector
                          each macro's 256 words
-anchor contexts   2      ``CONTEXT`` window, all 64 words of    word A: each NB estimate word as received;
+anchor contexts   2      ``CONTEXT`` window, all 64 words of   word A: each NB estimate word as received;
                          each                                  word B: the start time and sample phase
-results           1      ``RESULTS`` window, all 256 entries    the detector, in window order
+results           1      ``RESULTS`` window, all 256 entries   the detector, in window order
 ================  =====  ====================================  ==========================================
 
 Only context word A takes data from outside the block: a tester can write a

@@ -57,6 +57,12 @@ Run    Commit or state             Stage        WNS ns   TNS ns    Hold ns  Over
 13     e09e044, narrow, spares     whole run    +0.230   0         +0.107   13,176 (0)      0    1,900,435  62.8%
 14     3246a85, base, release      whole run    +0.241   0         +0.103   13,669 (0)      0    1,899,974  56.5%
 14     3246a85, narrow, release    whole run    +0.230   0         +0.107   13,176 (0)      0    1,900,435  62.8%
+15     dev, base, change           whole run    +0.306   0         +0.103   n/a             0    1,899,974  56.5%
+15     dev, narrow, change         whole run    +0.231   0         +0.113   n/a             0    1,900,435  62.8%
+15     4c4fd1a, base, 1.1          whole run    +0.241   0         +0.103   13,669 (0)      0    1,899,974  56.5%
+15     4c4fd1a, narrow, 1.1        whole run    +0.230   0         +0.107   13,176 (0)      0    1,900,435  62.8%
+15     4c4fd1a, base, change       whole run    +0.306   0         +0.103   n/a             0    1,899,974  56.5%
+15     4c4fd1a, narrow, change     whole run    +0.231   0         +0.113   n/a             0    1,900,435  62.8%
 =====  ==========================  ===========  =======  ========  =======  ==============  ===  =========  ====
 
 The rows of runs 02 to 04 ran on the working tree of this folder's flow
@@ -71,4 +77,8 @@ route's, as in the base's rows before, and the edges short of tracks are those
 of the route's final state. The bracketed figures of run 10 are the line of
 its twelfth extra iteration; its final state had no edge short of tracks (run
 12's record). Runs 12 and 13 are one ``make signoff`` on a clean checkout,
-whose slack rows are the first timing run before the ECO.
+whose slack rows are the first timing run before the ECO. Run 15's dev rows
+are the whole runs that wrote the changes' records, on the changed copies of
+run 14's databases; its other rows are ``make release`` on a clean checkout.
+A change in metal has no global route of its own, so its overflow is not
+given.
