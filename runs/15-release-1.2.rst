@@ -223,6 +223,24 @@ stand-alone SDC comparisons (all eight read 0.0000 ns). The run began at
 15:44 and ended at 18:49 (3 h 5 min), beside CI for its first 49 minutes
 and beside the extra-rule deck below.
 
+The kit's deck with its extra rules (``make CHANGE=1 drc-extra``) found no
+marker on either changed GDS. It needs some 25 GB at six threads, and beside
+the release's sign-off runs it was stopped three times for memory: at six
+threads with 5 GB left, at seven threads by a guard at 4 GB left, and at four
+threads in a 16 GB memory group, where two of its deck processes were
+killed. It then ran in memory groups of its own: on the base, at two threads
+in 18 GB, on the GDS of the release run on 6b1f81c, which equals this run's
+on all 34 layers, with the database of this run (the DEF is the same file);
+on the narrow revision, at four threads in 20 GB, on this run's GDS. The
+base's verdict line, then the narrow revision's::
+
+   PASS  drc          3 of 3 items passed, 8466 s
+   PASS  drc          3 of 3 items passed, 3016 s
+
+Each report reads ``ran 862 KLayout rules`` with ``drc_violations`` 0. The
+narrow revision's GDS had not been checked with the extra rules since
+release 1.0.
+
 Before and after
 ----------------
 
@@ -272,24 +290,6 @@ changed this path was not traced.
 Checks not run
 --------------
 
-* The kit's deck with its extra rules on the base's changed GDS had not ended
-  when this record was written. ``make CHANGE=1 drc-extra`` needs some 25 GB
-  at six threads, and beside the release's sign-off runs it was stopped
-  three times for memory: at six threads with 5 GB left, at seven threads by
-  a guard at 4 GB left, and at four threads in a 16 GB memory group, where
-  two of its deck processes were killed. A run at two threads in an 18 GB
-  group, begun at 17:03 on the GDS of the release run on 6b1f81c (equal to
-  this run's on all 34 layers), runs the whole deck in one process and had
-  not ended at 19:35; a run at six threads on this run's GDS began at 19:33.
-  On the narrow revision's changed GDS of this run, at four threads in a
-  20 GB group, it passed (``make CHANGE=1 VARIANT=narrow drc-extra``, 3,020
-  s)::
-
-     PASS  drc          3 of 3 items passed, 3016 s
-
-  with ``ran 862 KLayout rules`` and ``drc_violations`` 0 in its report, so
-  the narrow revision's GDS has been checked with the extra rules again,
-  for the first time since release 1.0.
 * Metal density, as in every earlier run; the block holds no fill.
 * The project's script and sign-off disagree by 0.18 ns on the base's
   ``fe_gain[0]`` output path with the same Liberty; the cause was not looked
