@@ -165,10 +165,10 @@ with chosen checks, on the changed copies.
   in 41 minutes (2,458 s, beside the release). The release signed off all
   four configurations (SIGNOFF PASS 30, 31, 31 and 31 checks) and every own
   check passed but one: the proof of the narrow change's final netlist
-  against the base change's was undecided::
-
-     [eqcheck] diagnosis: points that differ, with registers paired by name or behaviour (21): spare_114_flop_0:clock, spare_114_flop_0:data, spare_121_flop_0:data, spare_121_flop_1:data and 17 more
-     [eqcheck] Verdict: INCONCLUSIVE (exit 2): no-proof no relation between the registers was found; ...
+  against the base change's was undecided: the prover found no relation
+  between the registers and named 21 differing points, the clock and data of
+  ``spare_114_flop_0`` and the data of ``spare_121_flop_0`` and
+  ``spare_121_flop_1`` among them (excerpt in ``tools/README.rst``).
 
   The two changes took different spare flops for the requested gain
   (``spare_121_flop_0`` holds bit 0 in the narrow revision and is an unused
@@ -205,7 +205,6 @@ every own check and wrote both revisions' 1.2 hand-offs::
    narrow-check: 66 of 66 east pins on the east edge, 66 at the base's y
    narrow-check: PASS
    change-names-bad: both bad inputs failed
-   eqcheck exit 0
    560 figures compared, largest difference 0.0000 ns
    EXIT 0
 
@@ -217,9 +216,10 @@ layers, that of the release run on 6b1f81c before it (``gds_layers: all 34
 layers equal``, from digests written of the 6b1f81c files); the files differ
 byte for byte, which was not looked into. The lines above are excerpts of the
 run's log in its order: the worst setup line is the base change's kit-timing
-with the kit's Liberty at the slow corner, the ``eqcheck exit 0`` the narrow
-change against the base change, and the last figure line one of the eight
-stand-alone SDC comparisons (all eight read 0.0000 ns). The run began at
+with the kit's Liberty at the slow corner, and the last figure line one of
+the eight stand-alone SDC comparisons (all eight read 0.0000 ns). The proof
+of the narrow change against the base change, after ``change-names-bad``,
+ended equivalent; its lines stand in ``tools/README.rst``. The run began at
 15:44 and ended at 18:49 (3 h 5 min), beside CI for its first 49 minutes
 and beside the extra-rule deck below.
 
