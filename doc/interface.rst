@@ -287,6 +287,12 @@ Address     Name          Type  Contents
 ``0x0128``  RES_POP       WO    [8:0] results to free; reads as 0
 ``0x012C``  RES_LOST      RO    [7:0] results dropped by a full ring,
                                 saturating at 255
+``0x0130``  MBIST_CTRL    WO    bit 0: a write of 1 starts the memory
+                                self-test; reads as 0
+``0x0134``  MBIST_STATUS  RO    bit 0: busy; bit 1: done; bit 2: fail; bit 3:
+                                refused; reset 0
+``0x0138``  MBIST_FAIL    RO    [18:0] one bit per macro that failed the last
+                                test (section Memory self-test); reset 0
 ``0x1000``  RESULTS       RO    entry e: bits [31:0] at ``0x1000 + 8e``,
                                 bits [63:32] at ``0x1004 + 8e``
 ``0x2000``  CIR           RO    slot k, lag l: C_I sign-extended at
@@ -299,6 +305,83 @@ Address     Name          Type  Contents
 Context word A is the anchor's last NB estimate word as received. Context word
 B holds T_start in bits [31:0] and s in bits [34:32], with the other bits zero.
 A context that has not been written since reset reads as undefined data.
+
+Memory self-test
+----------------
+
+A test of all 19 macros runs on request from APB. It writes and reads every
+word of every macro with a March C- sequence and reports a fail bit for each
+macro. The test destroys the contents of every memory. The algorithm, its
+groups and its fault coverage are given in the specification (section Memory
+self-test).
+
+A write to ``MBIST_CTRL`` with bit 0 set and ``apb_strb[0]`` high requests a
+test. The write completes at once, and software then polls ``MBIST_STATUS``. The
+request is taken at a ``clk`` edge before the write completes, and it clears
+``done``, ``fail``, ``refused`` and ``MBIST_FAIL`` and sets ``busy``. A request
+while ``busy`` is set is ignored and changes nothing.
+
+A request is decided in two steps, so that no estimate can be accepted behind
+the decision:
+
+1. ``nb_ready`` falls at the second edge after the request is taken and stays
+   low while the request is decided. The NB receive buffer passes its words to
+   the scheduler, and the window commands already sent west reach the window
+   controller.
+2. Once both are empty, the test is started only if the function is idle: no
+   estimate pending (``PENDING_LO`` and ``PENDING_HI`` zero), no window
+   dispatched or open, and the correlator and detector idle (``CIR_STATUS``
+   bit 3 low). Otherwise the request is refused: ``busy`` falls, ``refused``
+   is set, ``nb_ready`` rises again and nothing else changes. A refused
+   request holds ``nb_ready`` low for at most 16 edges.
+
+A word transferred at an edge at which ``nb_ready`` was still high is kept. It
+reaches the scheduler during the first step and makes the request refused, and
+its estimate stays pending and is served as usual. No word is lost.
+
+When the test starts it clears the valid bit of every anchor, so no estimate
+received before the test is served after it. While it runs:
+
+* ``nb_ready`` is low, no window is dispatched and no context is read or
+  written, so ``fe_rx_en`` stays low;
+* an access to a memory window (``RESULTS``, ``CIR``, ``CONTEXT``) ends with
+  ``apb_slverr`` and read data 0;
+* every register access is served as usual, and the time base runs;
+* ``FE_GAIN`` and ``TH_FACTOR`` may be written, and ``fe_gain`` takes the
+  requested gain as usual, since ``fe_rx_en`` is low.
+
+At the end of the test ``busy`` falls and ``done`` is set at the same edge,
+with ``MBIST_FAIL`` and ``fail`` (set when any bit of ``MBIST_FAIL`` is set).
+At that edge ``RES_WRITE`` and ``RES_READ`` are cleared, so that the ring is
+empty and ``irq`` falls, and ``CIR_STATUS`` is cleared, because the memories
+now hold the test's patterns. ``nb_ready`` rises at the next edge. ``FE_GAIN``,
+``TH_FACTOR``, ``NB_DROPS``, ``RES_LOST``, ``IRQ_ENABLE`` and the time base keep
+their values. After the test the block works as after a main-domain reset
+with no estimate received: a new estimate opens a window and gives a correct
+result.
+
+With the NB receive buffer and the window command pipeline empty and the
+function idle, a started test holds ``nb_ready`` low for exactly 20,512
+consecutive edges, which is 123.3 us at 166.4 MHz. The start and end of the
+test are not otherwise visible at the ports, and the exact cycle count within
+the block is given in the specification.
+
+``MBIST_FAIL`` bits:
+
+=======  ==============================================
+Bits     Macro
+=======  ==============================================
+[5:0]    fold buffer set 0, lanes 0 to 5
+[11:6]   fold buffer set 1, lanes 0 to 5
+[15:12]  CIR slots 0 to 3
+[16]     anchor contexts, word A
+[17]     anchor contexts, word B
+[18]     results
+=======  ==============================================
+
+A main-domain reset ends a running test and clears ``MBIST_STATUS`` and
+``MBIST_FAIL``. A reset of the APB domain alone leaves the test running, and
+its status is read as usual once the reset has ended.
 
 Resources that meet
 -------------------
@@ -345,6 +428,17 @@ APB reset during a waiting APB access         the access is abandoned; the
                                               next main-domain access waits
                                               until both ends of the
                                               handshake are idle
+Test request with an NB word transferred at   the word is kept and its
+the edge at which ``nb_ready`` falls or       estimate is pending; the request
+before                                        is refused
+Test request while an estimate is pending,    refused; nothing else changes
+a window is dispatched or open, or a
+correlation or detection runs
+Test request while ``busy`` is set            ignored
+APB access to a memory window while ``busy``  ends with ``apb_slverr`` and
+is set                                        read data 0
+APB access to a register while ``busy`` is    served as usual
+set
 ============================================  ===============================
 
 Resets
@@ -354,7 +448,9 @@ A reset of the main domain alone (``rst_n`` low for at least four ``clk``
 edges) clears the timebase, every pending estimate and its anchor's valid bit,
 the open window (which gives no result), the correlator and detector, the CIR
 ring status, the result ring (both counters to zero), ``NB_DROPS``,
-``RES_LOST``, ``FE_GAIN`` with its requested gain, and ``TH_FACTOR``. ``fe_rx_en`` and ``fe_gain`` are
+``RES_LOST``, ``FE_GAIN`` with its requested gain, ``TH_FACTOR``, and
+``MBIST_STATUS`` and ``MBIST_FAIL``. A running memory self-test ends, and the
+memories hold undefined data. ``fe_rx_en`` and ``fe_gain`` are
 low, and ``nb_ready`` falls within four edges of the first edge at which
 ``rst_n`` is sampled low and stays low until the edge with T = 0. A word
 transferred after ``rst_n`` falls and before ``nb_ready`` falls is lost and is
@@ -367,5 +463,5 @@ main domain end with ``apb_slverr`` until ``STATUS.MAIN_RESET`` is low again.
 A reset of the APB domain alone (``apb_rst_n`` sampled low) clears
 ``IRQ_ENABLE``, ``irq``, ``apb_ready`` and ``apb_slverr`` and abandons a
 waiting access. The main domain is not affected: windows, results and the ring
-go on. An access whose setup phase is sampled at the first edge with
+go on, and so does a running memory self-test. An access whose setup phase is sampled at the first edge with
 ``apb_rst_n`` high is served normally.

@@ -293,9 +293,125 @@ results          RM_IHPSG13_1P_256x64_c2_bm_bist   1      result ring
 ===============  ================================  =====  =====================
 
 The macros take 1.632 mm2. Every macro sits behind an SRAM wrapper
-(``rxbb_ram_*``) that ties the BIST inputs inactive, the unused bit masks
-active and A_DLY and B_DLY high. Reset does not clear a macro, so the
-anchors' pending bits, the ring pointers and counts are flip-flops.
+(``rxbb_ram_*``) that ties the unused bit masks active and A_DLY and B_DLY
+high, and brings the BIST port of each macro port out to its collar (section
+Memory self-test). Reset does not clear a macro, so the anchors' pending bits,
+the ring pointers and counts are flip-flops.
+
+Memory self-test
+----------------
+
+From release 2.0 every macro can be tested in production through its BIST
+port. Software starts the test over APB and reads one fail bit per macro
+(interface, section Memory self-test). The test is a controller,
+``rxbb_mbist``, which sends one command a cycle, and a collar,
+``rxbb_mbist_collar``, beside each macro's pin edge, which drives the macro's
+BIST pins and compares what it reads.
+
+Algorithm. Each macro is tested with March C-, 10 operations per word:
+
+==========  ====================  ==========
+Element     Address order         Operations
+==========  ====================  ==========
+M0          ascending             w0
+M1          ascending             r0, w1
+M2          ascending             r1, w0
+M3          descending            r0, w1
+M4          descending            r1, w0
+M5          ascending             r0
+==========  ====================  ==========
+
+The sequence runs twice, once for each data background. In the solid
+background w0 writes all zeros. In the checkerboard background w0 writes a word
+whose bit i is (i + a) mod 2 at address a, so that neighbouring bits and
+neighbouring words differ. w1 writes the inverse, and r0 and r1 expect what w0
+and w1 wrote. A two-port fold buffer is written through port B and read
+through port A, as in the function. Each operation takes one cycle, so a pass
+over 256 addresses takes 2 x 10 x 256 = 5,120 cycles. A 64-word context macro
+takes addresses 0 to 63 of each element and is idle for the others, so it
+stays in step with the 256-word macros of its group.
+
+Groups. The macros are tested in four groups, one after the other, so that no
+region draws more macro power than the fold column does in the function:
+
+=====  ===========================================  =====================
+Group  Macros                                       ``MBIST_FAIL`` bits
+=====  ===========================================  =====================
+0      fold set 0, lanes 0 to 5                     [5:0]
+1      fold set 1, lanes 0 to 5                     [11:6]
+2      CIR slots 0 and 2, context words A and B     12, 14, 16, 17
+3      CIR slots 1 and 3, results                   13, 15, 18
+=====  ===========================================  =====================
+
+CIR slots 0 and 1 face each other, and so do 2 and 3, so each of the last two
+groups takes one macro of each facing pair. Four CIR macros at one access a
+cycle would draw about 24 mW over 0.283 mm2, some 85 mW/mm2, against the fold
+column's 62 mW/mm2 in the function.
+
+Fault models. March C- with these backgrounds detects every stuck-at fault of
+a cell, a data line or an address line, address decoder faults that map an
+address to no cell, to another cell or to several cells, transition faults,
+and inversion, idempotent and state coupling faults between two cells of one
+macro in either address order. The checkerboard background adds coupling
+between neighbouring bits of one word. It does not detect faults that need a
+pause (data retention), faults in the read path that depend on the preceding
+read on the other port, linked coupling faults among three or more cells,
+faults of the bit masks (``BIST_BM`` is held high, as the function holds its
+masks), or faults in the functional inputs of the macros, which the test
+bypasses through the BIST multiplexer inside the macro. Faults in the logic
+outside the macros are left to scan test.
+
+Start. A start request sets ``busy`` and a hold flag that lowers ``nb_ready``
+at the NB receiver. The controller then waits until the receive buffer is
+empty and the window command pipeline holds no command, and checks the idle
+condition of the interface (no pending anchor, no candidate dispatched, no
+command held or window open in the window controller, correlator and detector
+idle). An idle function is taken: every anchor's valid bit is cleared, the
+scheduler is held (no pass, no dispatch, no context access) and the test
+runs. Otherwise ``refused`` is set and the hold is released.
+
+Guard cycles. The macros' datasheet forbids an access in the cycle before and
+the cycle after ``BIST_EN`` changes. The controller leaves two idle cycles
+with ``MEN`` and ``BIST_MEN`` low on each side of the rise and the fall of
+``BIST_EN``, and the collar holds the macro's functional ``MEN`` low from the
+first guard cycle before ``BIST_EN`` rises to the last one after it falls.
+``BIST_EN`` rises for every macro together before group 0 and falls for every
+macro together after group 3, so it changes twice in a test.
+
+Collars. A collar registers the command it receives and drives ``BIST_EN``,
+``BIST_MEN``, ``BIST_WEN``, ``BIST_REN``, ``BIST_ADDR`` and ``BIST_DIN`` of
+its macro from registers, with the word expanded from the background and the
+data value locally, and ties ``BIST_BM`` high. ``BIST_EN`` is the collar's
+register ANDed with the inverse of ``test_mode``, so that the random data that
+scan shift loads into that register never switches the macro's inputs beside
+an access. Nothing is added between ``DOUT`` and the macro's capture register,
+because that path binds (clock to ``DOUT`` is about 5.25 ns at the slow
+corner). The collar compares the capture register's output with the expected
+word one cycle after it is captured, and sets a sticky fail flop on a
+mismatch, so the read data never leaves the collar. Each fail flop returns to
+the controller on a wire of its own.
+
+Command pipeline. Commands reach every collar through the same number of
+register stages, so that every macro of a group performs the same operation at
+the same edge, and no net spans more than about 1.5 mm in a cycle. The fail
+flags return through register stages of their own.
+
+Reset. A main-domain reset ends the test. Each collar lowers ``BIST_MEN`` at
+the first edge at which it sees its region's reset, and ``BIST_EN`` two edges
+later, which the four-edge minimum reset allows, so that ``BIST_EN`` never
+changes beside an access.
+
+Clocking. Each port's ``BIST_CLK`` is connected to the net of that port's
+functional clock pin, because the macros' Liberty times ``DOUT`` from the
+functional clock pin only and the macro switches its clock with ``BIST_EN``.
+The controller, the pipeline stages and the collars sit behind a clock gate of
+their own, ``u_gate_mbist``, which is open while a test is requested or
+running, during the main-domain reset and in ``test_mode``. While the test
+runs, its busy flag holds open the gates that feed the macros and their
+capture registers. ``BIST_EN`` has no timing arc in the Liberty and is held
+static while a macro is active. Every test register is a scan flop in the
+chains, and every test path is timed at ``clk`` in ``func``, with no multicycle
+or false path.
 
 Clocks, resets and modes
 ------------------------
