@@ -5,7 +5,9 @@ The plan was reviewed before design work by reviews that had only the
 requirements and the plan, each of which worked concrete cases through it.
 A later reading of the plan added the cases S1 to S5, and the review of the
 plan for release 1.1 (spare cells) the cases R10 to R12, and that of the plan
-for release 1.2 (a change of ``FE_GAIN`` in metal) the cases R13 to R16. Every case below held
+for release 1.2 (a change of ``FE_GAIN`` in metal) the cases R13 to R16, and
+that of the plan for release 2.0 (a memory self-test and a new layout) the
+cases R17 to R21. Every case below held
 for the plan, and the plan and the specification were changed for each. The
 last column names the test or run that covers the case, and its state at the
 commit that this file belongs to.
@@ -187,6 +189,64 @@ commit that this file belongs to.
        ``gain_reset`` (either domain's reset while a write is held), with a
        check in every run that ``fe_gain`` never moves while ``fe_rx_en``
        was high.
+   * - R17
+     - The test stops the ports but not the scheduler: a window dispatched
+       during the test from an anchor that is still valid drives the fold's
+       functional ``MEN`` while ``BIST_EN`` falls, and a result made from
+       noise raises ``irq``.
+     - high
+     - Every anchor's valid bit is cleared when the test takes the memories,
+       the scheduler dispatches no window and touches no context while the
+       test runs, and each collar holds its macro's functional ``MEN`` low
+       from the first guard cycle before ``BIST_EN`` rises to the last one
+       after it falls.
+     - Testbench run ``mbist`` (a window with a result checked against the
+       model after a test) and the macro models' pin rules (functional
+       ``MEN`` low while ``BIST_EN`` is high) in every run.
+   * - R18
+     - ``nb_ready`` is registered, so a word can be accepted at the edge after
+       the start decision, stored during the test, overwritten and dropped.
+     - medium
+     - The start lowers ``nb_ready`` first, waits until the receive buffer and
+       the window command pipeline are empty, and only then checks that the
+       function is idle; a refused start changes nothing else.
+     - Testbench run ``mbist``: an estimate offered at a swept time around
+       the start, with at least one word transferred at the edge at which
+       ``nb_ready`` falls, which must end with the start refused and the
+       estimate pending and served.
+   * - R19
+     - The planted bug "a descending element run ascending" cannot be caught
+       by stuck-at faults alone, so its ``[[fault]]`` entry survives.
+     - medium
+     - The injected faults include a coupling fault in which a rising write to
+       one address sets a bit at a lower address, and its mirror at a higher
+       address.
+     - Testbench run ``mbist_faults`` (every injected fault in one macro of
+       each kind sets that macro's fail bit alone) and the ``[[fault]]``
+       entries of both sign-off configurations.
+   * - R20
+     - Testing all four CIR macros at once draws about 85 mW/mm2 in the
+       south-east, above the fold column's 62 mW/mm2 that the unchanged grid
+       was signed off with.
+     - medium
+     - Four groups, with one macro of each facing CIR pair in each of the
+       last two, 20,480 cycles in all; the static IR drop at each group's
+       activity is measured on release 1.1's layout before the freeze and on
+       the final layouts.
+     - The project's IR script at each group's activity (``make ir-groups``)
+       against 3% per rail, and the test's power against the sustained
+       workload's.
+   * - R21
+     - ``BIST_EN`` changes beside memory accesses in scan shift, where the
+       scanned register takes random data, and at a main-domain reset that
+       clears it on the edge after an access.
+     - low
+     - ``BIST_EN`` is the collar's register ANDed with the inverse of
+       ``test_mode``; on a main-domain reset ``BIST_MEN`` falls at the first
+       reset edge and ``BIST_EN`` two edges later.
+     - Testbench run ``mbist_reset`` (a main-domain reset in mid-test, with
+       the macro models checking that no access lies within two edges of a
+       change of ``BIST_EN``) and the scan shift simulation.
    * - S1
      - Port budgets leave out the clock insertion delay, and the reference
        clock of the budgets is not defined.
