@@ -23,6 +23,8 @@
     "rtl/rxbb_sched.sv",
     "rtl/rxbb_results.sv",
     "rtl/rxbb_apb.sv",
+    "rtl/rxbb_mbist_collar.sv",
+    "rtl/rxbb_mbist.sv",
     "rtl/rxbb.sv"
   ],
   "inc": [],

@@ -77,7 +77,7 @@ module rxbb #(
 
   // main-domain register bus
   logic        mbus_request;
-  logic [4:0]  mbus_target;
+  logic [5:0]  mbus_target;
   logic        mbus_write;
   logic [15:0] mbus_addr;
   logic [31:0] mbus_wdata;
@@ -92,6 +92,8 @@ module rxbb #(
   logic [31:0] fpd_mbus_rdata;
   logic        results_mbus_done;
   logic [31:0] results_mbus_rdata;
+  logic        mbist_mbus_done;
+  logic [31:0] mbist_mbus_rdata;
 
   // nb receiver to scheduler
   logic [31:0] time_now;
@@ -100,6 +102,27 @@ module rxbb #(
   logic [31:0] word_time;
   logic        word_take;
   logic [7:0]  nb_drops;
+
+  // memory self-test
+  logic        clk_mbist;
+  logic        mbist_clock_request;
+  logic        mbist_busy;
+  logic        mbist_nb_hold;
+  logic        front_clock_hold;
+  logic        store_clock_hold;
+  logic        east_clock_hold;
+  logic        store_clear;
+  logic        results_clear;
+  logic [95:0] lane_command;
+  logic [15:0] store_command;
+  logic [15:0] context_command;
+  logic [15:0] results_command;
+  logic [18:0] mbist_fail;
+  logic [11:0] lane_fail;
+  logic        window_idle;
+  logic        store_idle;
+  logic        sched_idle;
+  logic        nb_idle;
 
   // the chains are stitched in the layout
   assign scan_out = '0;
@@ -113,7 +136,7 @@ module rxbb #(
   rxbb_clock_gate u_gate_front (
     .clk       (clk),
     .reset     (reset_region[0] | reset_region[1]),
-    .enable    (west_front_enable | corr_front_enable),
+    .enable    (west_front_enable | corr_front_enable | front_clock_hold),
     .test_mode (test_mode),
     .gated_clk (clk_front)
   );
@@ -175,7 +198,8 @@ module rxbb #(
     .fold_done_code    (fold_done_code),
     .fold_done_start   (fold_done_start),
     .fold_done_sample  (fold_done_sample),
-    .fold_done_gap     (fold_done_gap)
+    .fold_done_gap     (fold_done_gap),
+    .window_idle       (window_idle)
   );
 
   rxbb_adc_in u_adc_in (
@@ -237,8 +261,15 @@ module rxbb #(
       .fold_read_enable (fold_read_enable),
       .fold_read_set    (fold_read_set),
       .fold_read_row    (fold_read_row),
-      .read_data        (fold_read_data[32*lane +: 32])
+      .read_data        (fold_read_data[32*lane +: 32]),
+      .clk_mbist        (clk_mbist),
+      .test_mode        (test_mode),
+      .mbist_command    (lane_command[16*lane +: 16]),
+      .mbist_fail       (lane_fail[2*lane +: 2])
     );
+
+    assign mbist_fail[lane] = lane_fail[2*lane];
+    assign mbist_fail[6 + lane] = lane_fail[2*lane + 1];
   end
 
   // correlator, cir store and detector
@@ -312,7 +343,13 @@ module rxbb #(
     .mbus_write          (mbus_write),
     .mbus_addr           (mbus_addr[13:2]),
     .cir_mbus_done       (cir_mbus_done),
-    .cir_mbus_rdata      (cir_mbus_rdata)
+    .cir_mbus_rdata      (cir_mbus_rdata),
+    .clk_mbist           (clk_mbist),
+    .mbist_clock_hold    (store_clock_hold),
+    .mbist_clear         (store_clear),
+    .mbist_command       (store_command),
+    .mbist_fail          (mbist_fail[15:12]),
+    .store_idle          (store_idle)
   );
 
   rxbb_fpd u_fpd (
@@ -355,7 +392,9 @@ module rxbb #(
     .word_data  (word_data),
     .word_time  (word_time),
     .word_take  (word_take),
-    .nb_drops   (nb_drops)
+    .nb_drops   (nb_drops),
+    .mbist_hold (mbist_nb_hold),
+    .nb_idle    (nb_idle)
   );
 
   rxbb_sched u_sched (
@@ -383,7 +422,12 @@ module rxbb #(
     .mbus_window      (mbus_addr[14]),
     .mbus_addr        (mbus_addr[9:2]),
     .sched_mbus_done  (sched_mbus_done),
-    .sched_mbus_rdata (sched_mbus_rdata)
+    .sched_mbus_rdata (sched_mbus_rdata),
+    .clk_mbist        (clk_mbist),
+    .mbist_clock_hold (east_clock_hold),
+    .mbist_command    (context_command),
+    .mbist_fail       (mbist_fail[17:16]),
+    .sched_idle       (sched_idle)
   );
 
   rxbb_results u_results (
@@ -405,7 +449,12 @@ module rxbb #(
     .mbus_wdata         (mbus_wdata[8:0]),
     .mbus_strb          (mbus_strb[1:0]),
     .results_mbus_done  (results_mbus_done),
-    .results_mbus_rdata (results_mbus_rdata)
+    .results_mbus_rdata (results_mbus_rdata),
+    .clk_mbist          (clk_mbist),
+    .mbist_clock_hold   (east_clock_hold),
+    .mbist_clear        (results_clear),
+    .mbist_command      (results_command),
+    .mbist_fail         (mbist_fail[18])
   );
 
   rxbb_apb u_apb (
@@ -440,7 +489,49 @@ module rxbb #(
     .fpd_mbus_done      (fpd_mbus_done),
     .fpd_mbus_rdata     (fpd_mbus_rdata),
     .results_mbus_done  (results_mbus_done),
-    .results_mbus_rdata (results_mbus_rdata)
+    .results_mbus_rdata (results_mbus_rdata),
+    .mbist_mbus_done    (mbist_mbus_done),
+    .mbist_mbus_rdata   (mbist_mbus_rdata),
+    .mbist_busy         (mbist_busy)
+  );
+
+  // memory self-test controller, its pipeline stages and the collars
+  rxbb_clock_gate #(.REGISTERED(0)) u_gate_mbist (
+    .clk       (clk),
+    .reset     (reset_region[5]),
+    .enable    (mbist_clock_request),
+    .test_mode (test_mode),
+    .gated_clk (clk_mbist)
+  );
+
+  rxbb_mbist u_mbist (
+    .clk              (clk_mbist),
+    .reset            (reset_region[5]),
+    .clock_request    (mbist_clock_request),
+    .mbus_request     (mbus_request),
+    .mbus_select      (mbus_target[5]),
+    .mbus_write       (mbus_write),
+    .mbus_addr        (mbus_addr[3:2]),
+    .mbus_wdata       (mbus_wdata[0]),
+    .mbus_strb        (mbus_strb[0]),
+    .mbist_mbus_done  (mbist_mbus_done),
+    .mbist_mbus_rdata (mbist_mbus_rdata),
+    .window_idle      (window_idle),
+    .store_idle       (store_idle),
+    .sched_idle       (sched_idle),
+    .nb_idle          (nb_idle),
+    .busy             (mbist_busy),
+    .nb_hold          (mbist_nb_hold),
+    .front_clock_hold (front_clock_hold),
+    .store_clock_hold (store_clock_hold),
+    .east_clock_hold  (east_clock_hold),
+    .store_clear      (store_clear),
+    .results_clear    (results_clear),
+    .lane_command     (lane_command),
+    .store_command    (store_command),
+    .context_command  (context_command),
+    .results_command  (results_command),
+    .fail_flags       (mbist_fail)
   );
 
 endmodule

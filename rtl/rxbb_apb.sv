@@ -18,7 +18,7 @@ module rxbb_apb (
   input  logic        results_pending,
 
   output logic        mbus_request,
-  output logic [4:0]  mbus_target,
+  output logic [5:0]  mbus_target,
   output logic        mbus_write,
   output logic [15:0] mbus_addr,
   output logic [31:0] mbus_wdata,
@@ -32,7 +32,10 @@ module rxbb_apb (
   input  logic        fpd_mbus_done,
   input  logic [31:0] fpd_mbus_rdata,
   input  logic        results_mbus_done,
-  input  logic [31:0] results_mbus_rdata
+  input  logic [31:0] results_mbus_rdata,
+  input  logic        mbist_mbus_done,
+  input  logic [31:0] mbist_mbus_rdata,
+  input  logic        mbist_busy
 );
 
   localparam logic [31:0] ID_VALUE = 32'h52584242;
@@ -52,7 +55,7 @@ module rxbb_apb (
   logic       map_cir;
   logic       map_context;
   logic [3:0] register_index;
-  logic [4:0] map_target;
+  logic [5:0] map_target;
   logic       map_writable;
   logic       map_error;
 
@@ -61,33 +64,35 @@ module rxbb_apb (
   assign map_irq_enable = apb_addr == 14'h0001;
   assign map_status = apb_addr == 14'h0002;
   assign map_local = map_id | map_irq_enable | map_status;
-  assign map_register = (apb_addr[15:6] == 10'h004) & (register_index <= 4'd11);
+  assign map_register = (apb_addr[15:6] == 10'h004) & (register_index <= 4'd14);
   assign map_results = apb_addr[15:11] == 5'b00010;
   assign map_cir = (apb_addr[15:13] == 3'b001) & (apb_addr[10:9] != 2'b11);
   assign map_context = apb_addr[15:10] == 6'b010000;
 
   always_comb begin
-    map_target = 5'd0;
+    map_target = 6'd0;
     map_writable = 1'b0;
     if (map_register) begin
       case (register_index)
-        4'd0, 4'd1, 4'd2, 4'd3: map_target = 5'b00001;
-        4'd4: map_target = 5'b00010;
-        4'd5: map_target = 5'b01000;
-        4'd6: map_target = 5'b00100;
-        default: map_target = 5'b10000;
+        4'd0, 4'd1, 4'd2, 4'd3: map_target = 6'b000001;
+        4'd4: map_target = 6'b000010;
+        4'd5: map_target = 6'b001000;
+        4'd6: map_target = 6'b000100;
+        4'd12, 4'd13, 4'd14: map_target = 6'b100000;
+        default: map_target = 6'b010000;
       endcase
-      map_writable = (register_index == 4'd4) | (register_index == 4'd5) | (register_index == 4'd10);
+      map_writable = (register_index == 4'd4) | (register_index == 4'd5) | (register_index == 4'd10)
+                   | (register_index == 4'd12);
     end else if (map_results) begin
-      map_target = 5'b10000;
+      map_target = 6'b010000;
     end else if (map_cir) begin
-      map_target = 5'b00100;
+      map_target = 6'b000100;
     end else if (map_context) begin
-      map_target = 5'b00001;
+      map_target = 6'b000001;
     end
   end
 
-  assign map_error = ~(map_local | map_target != 5'd0)
+  assign map_error = ~(map_local | map_target != 6'd0)
                    | (apb_write & ~map_irq_enable & ~map_writable);
 
   // crossings into the apb domain
@@ -125,7 +130,7 @@ module rxbb_apb (
   logic [1:0]  apb_state;
   logic [1:0]  settle;
   logic        access_request;
-  logic [4:0]  access_target;
+  logic [5:0]  access_target;
   logic        access_write;
   logic [15:0] access_addr;
   logic [31:0] access_wdata;
@@ -137,6 +142,7 @@ module rxbb_apb (
   logic        local_read;
   logic        local_write;
   logic [31:0] response_data;
+  logic        response_error;
   logic        irq_enable;
 
   assign setup = apb_sel & ~apb_enable & (apb_state == APB_IDLE);
@@ -155,6 +161,7 @@ module rxbb_apb (
       finish_error = 1'b1;
     end else if (apb_state == APB_WAIT && ack_seen) begin
       finish = 1'b1;
+      finish_error = response_error;
     end
   end
 
@@ -250,6 +257,7 @@ module rxbb_apb (
   logic        request_seen;
   logic        answer_seen;
   logic [3:0]  flag_hold;
+  logic        refuse;
   logic        done;
   logic [31:0] done_data;
 
@@ -272,8 +280,12 @@ module rxbb_apb (
     end
   end
 
-  assign done = sched_mbus_done | window_mbus_done | cir_mbus_done | fpd_mbus_done | results_mbus_done;
-  assign done_data = sched_mbus_rdata | window_mbus_rdata | cir_mbus_rdata | fpd_mbus_rdata | results_mbus_rdata;
+  // an access that no target takes is answered here, with an error
+  assign refuse = mbus_target == 6'd0;
+  assign done = sched_mbus_done | window_mbus_done | cir_mbus_done | fpd_mbus_done | results_mbus_done
+              | mbist_mbus_done | refuse;
+  assign done_data = sched_mbus_rdata | window_mbus_rdata | cir_mbus_rdata | fpd_mbus_rdata | results_mbus_rdata
+                   | mbist_mbus_rdata;
 
   always_ff @(posedge clk) begin
     if (reset) begin
@@ -333,11 +345,12 @@ module rxbb_apb (
     .gated_clk (response_clock)
   );
 
+  // the memory windows lie from 0x1000 up, and while the self-test runs they go to no target
   always_ff @(posedge mbus_clock) begin
     if (reset) begin
       mbus_target <= '0;
     end else if (!reset_flag) begin
-      mbus_target <= access_target;
+      mbus_target <= (mbist_busy && access_addr[14:12] != 3'd0) ? 6'd0 : access_target;
     end
   end
 
@@ -350,6 +363,7 @@ module rxbb_apb (
 
   always_ff @(posedge response_clock) begin
     response_data <= done_data;
+    response_error <= refuse;
   end
 
 endmodule

@@ -23,7 +23,14 @@ module rxbb_cir (
   input  logic         mbus_write,
   input  logic [13:2]  mbus_addr,
   output logic         cir_mbus_done,
-  output logic [31:0]  cir_mbus_rdata
+  output logic [31:0]  cir_mbus_rdata,
+
+  input  logic         clk_mbist,
+  input  logic         mbist_clock_hold,
+  input  logic         mbist_clear,
+  input  logic [15:0]  mbist_command,
+  output logic [3:0]   mbist_fail,
+  output logic         store_idle
 );
 
   logic        store_enable;
@@ -75,7 +82,8 @@ module rxbb_cir (
   logic [47:0]  bus_word;
 
   assign store_enable = corr_busy || incoming_valid || queue_count != 2'd0 || cir_complete
-                     || detect_busy || pending || bus_stage_1 || bus_stage_2 || cir_mbus_done;
+                     || detect_busy || pending || bus_stage_1 || bus_stage_2 || cir_mbus_done
+                     || mbist_clock_hold;
 
   rxbb_clock_gate u_clock_gate (
     .clk       (clk),
@@ -173,13 +181,17 @@ module rxbb_cir (
     end
   end
 
-  // ring of slots
+  // ring of slots, emptied again after a self-test
   always_ff @(posedge store_clock) begin
     if (reset) begin
       write_slot <= '0;
       newest_slot <= '0;
       complete <= 1'b0;
       cir_complete <= 1'b0;
+    end else if (mbist_clear) begin
+      write_slot <= '0;
+      newest_slot <= '0;
+      complete <= 1'b0;
     end else begin
       cir_complete <= write_go && queue_head[56];
       if (write_go && queue_head[56]) begin
@@ -192,14 +204,54 @@ module rxbb_cir (
 
   assign status_word = {28'd0, corr_busy || detect_busy || incoming_valid || queue_count != 2'd0, complete, newest_slot};
 
+  // the detector starts at the edge after cir_complete, so that pulse counts as busy too
+  assign store_idle = !status_word[3] && !cir_complete;
+
+  // slots 0 and 2 are tested in group 2, slots 1 and 3 in group 3
   for (genvar k = 0; k < 4; k++) begin : g_slot
+    logic        function_hold;
+    logic        bist_enable;
+    logic        bist_memory_enable;
+    logic        bist_write;
+    logic        bist_read;
+    logic [7:0]  bist_address;
+    logic [47:0] bist_data;
+
+    rxbb_mbist_collar #(
+      .WIDTH (48),
+      .DEPTH (256),
+      .PORTS (1),
+      .GROUP (2 + k % 2)
+    ) u_collar (
+      .clk                (clk_mbist),
+      .reset              (reset),
+      .test_mode          (test_mode),
+      .command            (mbist_command),
+      .capture            (captured[48*k +: 48]),
+      .function_hold      (function_hold),
+      .bist_enable        (bist_enable),
+      .bist_memory_enable (bist_memory_enable),
+      .bist_write         (bist_write),
+      .bist_read          (bist_read),
+      .bist_address       (bist_address),
+      .bist_data          (bist_data),
+      .fail               (mbist_fail[k])
+    );
+
     rxbb_ram_1p256x48 u_ram (
-      .clk        (store_clock),
-      .enable     (slot_enable[k]),
-      .write      (slot_write[k]),
-      .address    (slot_address[8*k +: 8]),
-      .write_data (queue_head[47:0]),
-      .read_data  (read_data[48*k +: 48])
+      .clk                (store_clock),
+      .enable             (slot_enable[k]),
+      .write              (slot_write[k]),
+      .address            (slot_address[8*k +: 8]),
+      .write_data         (queue_head[47:0]),
+      .read_data          (read_data[48*k +: 48]),
+      .function_hold      (function_hold),
+      .bist_enable        (bist_enable),
+      .bist_memory_enable (bist_memory_enable),
+      .bist_write         (bist_write),
+      .bist_read          (bist_read),
+      .bist_address       (bist_address),
+      .bist_data          (bist_data)
     );
 
     always_ff @(posedge store_clock) begin

@@ -9,7 +9,11 @@ module rxbb_fold_lane (
   input  logic        fold_read_enable,
   input  logic        fold_read_set,
   input  logic [7:0]  fold_read_row,
-  output logic [31:0] read_data
+  output logic [31:0] read_data,
+  input  logic        clk_mbist,
+  input  logic        test_mode,
+  input  logic [15:0] mbist_command,
+  output logic [1:0]  mbist_fail
 );
 
   logic [1:0]  update_read;
@@ -124,24 +128,89 @@ module rxbb_fold_lane (
     write_data <= {sum_q, sum_i};
   end
 
+  // self-test collars beside each macro, set 0 in group 0 and set 1 in group 1
+  logic [1:0]  function_hold;
+  logic [1:0]  bist_enable;
+  logic [1:0]  bist_memory_enable;
+  logic [1:0]  bist_write;
+  logic [1:0]  bist_read;
+  logic [15:0] bist_address;
+  logic [63:0] bist_data;
+
+  rxbb_mbist_collar #(
+    .WIDTH (32),
+    .DEPTH (256),
+    .PORTS (2),
+    .GROUP (0)
+  ) u_collar_set0 (
+    .clk                (clk_mbist),
+    .reset              (reset),
+    .test_mode          (test_mode),
+    .command            (mbist_command),
+    .capture            (capture_set0),
+    .function_hold      (function_hold[0]),
+    .bist_enable        (bist_enable[0]),
+    .bist_memory_enable (bist_memory_enable[0]),
+    .bist_write         (bist_write[0]),
+    .bist_read          (bist_read[0]),
+    .bist_address       (bist_address[7:0]),
+    .bist_data          (bist_data[31:0]),
+    .fail               (mbist_fail[0])
+  );
+
+  rxbb_mbist_collar #(
+    .WIDTH (32),
+    .DEPTH (256),
+    .PORTS (2),
+    .GROUP (1)
+  ) u_collar_set1 (
+    .clk                (clk_mbist),
+    .reset              (reset),
+    .test_mode          (test_mode),
+    .command            (mbist_command),
+    .capture            (capture_set1),
+    .function_hold      (function_hold[1]),
+    .bist_enable        (bist_enable[1]),
+    .bist_memory_enable (bist_memory_enable[1]),
+    .bist_write         (bist_write[1]),
+    .bist_read          (bist_read[1]),
+    .bist_address       (bist_address[15:8]),
+    .bist_data          (bist_data[63:32]),
+    .fail               (mbist_fail[1])
+  );
+
   rxbb_ram_2p256x32 u_ram_set0 (
-    .clk           (clk),
-    .read_enable   (read_enable[0]),
-    .read_address  (read_address_set0),
-    .read_data     (macro_data_set0),
-    .write_enable  (write_enable[0]),
-    .write_address (write_address),
-    .write_data    (write_data)
+    .clk                (clk),
+    .read_enable        (read_enable[0]),
+    .read_address       (read_address_set0),
+    .read_data          (macro_data_set0),
+    .write_enable       (write_enable[0]),
+    .write_address      (write_address),
+    .write_data         (write_data),
+    .function_hold      (function_hold[0]),
+    .bist_enable        (bist_enable[0]),
+    .bist_memory_enable (bist_memory_enable[0]),
+    .bist_write         (bist_write[0]),
+    .bist_read          (bist_read[0]),
+    .bist_address       (bist_address[7:0]),
+    .bist_data          (bist_data[31:0])
   );
 
   rxbb_ram_2p256x32 u_ram_set1 (
-    .clk           (clk),
-    .read_enable   (read_enable[1]),
-    .read_address  (read_address_set1),
-    .read_data     (macro_data_set1),
-    .write_enable  (write_enable[1]),
-    .write_address (write_address),
-    .write_data    (write_data)
+    .clk                (clk),
+    .read_enable        (read_enable[1]),
+    .read_address       (read_address_set1),
+    .read_data          (macro_data_set1),
+    .write_enable       (write_enable[1]),
+    .write_address      (write_address),
+    .write_data         (write_data),
+    .function_hold      (function_hold[1]),
+    .bist_enable        (bist_enable[1]),
+    .bist_memory_enable (bist_memory_enable[1]),
+    .bist_write         (bist_write[1]),
+    .bist_read          (bist_read[1]),
+    .bist_address       (bist_address[15:8]),
+    .bist_data          (bist_data[63:32])
   );
 
   // correlator read data, set chosen after the capture registers

@@ -12,7 +12,9 @@ module rxbb_nb_rx (
   output logic [63:0] word_data,
   output logic [31:0] word_time,
   input  logic        word_take,
-  output logic [7:0]  nb_drops
+  output logic [7:0]  nb_drops,
+  input  logic        mbist_hold,
+  output logic        nb_idle
 );
 
   // port registers
@@ -166,9 +168,11 @@ module rxbb_nb_rx (
       nb_ready <= 1'b0;
     end else begin
       count <= count_next;
-      nb_ready <= ({1'b0, count_next} + {2'b0, nb_ready}) <= 3'd1;
+      nb_ready <= !mbist_hold && ({1'b0, count_next} + {2'b0, nb_ready}) <= 3'd1;
     end
   end
+
+  assign nb_idle = count == 2'd0 && !push;
 
   assign word_valid = count != 2'd0;
   assign word_data = slot_0_data;

@@ -4,12 +4,20 @@ module rxbb_ram_1p64x64 (
   input  logic        write,
   input  logic [5:0]  address,
   input  logic [63:0] write_data,
-  output logic [63:0] read_data
+  output logic [63:0] read_data,
+  input  logic        function_hold,
+  input  logic        bist_enable,
+  input  logic        bist_memory_enable,
+  input  logic        bist_write,
+  input  logic        bist_read,
+  input  logic [5:0]  bist_address,
+  input  logic [63:0] bist_data
 );
 
+  // the bist clock is the functional clock net, since the liberty times A_DOUT from A_CLK only
   RM_IHPSG13_1P_64x64_c2_bm_bist u_macro (
     .A_CLK       (clk),
-    .A_MEN       (enable),
+    .A_MEN       (enable & ~function_hold),
     .A_WEN       (enable & write),
     .A_REN       (enable & ~write),
     .A_ADDR      (address),
@@ -17,14 +25,14 @@ module rxbb_ram_1p64x64 (
     .A_DLY       (1'b1),
     .A_DOUT      (read_data),
     .A_BM        ({64{1'b1}}),
-    .A_BIST_CLK  (1'b0),
-    .A_BIST_EN   (1'b0),
-    .A_BIST_MEN  (1'b0),
-    .A_BIST_WEN  (1'b0),
-    .A_BIST_REN  (1'b0),
-    .A_BIST_ADDR (6'd0),
-    .A_BIST_DIN  (64'd0),
-    .A_BIST_BM   (64'd0)
+    .A_BIST_CLK  (clk),
+    .A_BIST_EN   (bist_enable),
+    .A_BIST_MEN  (bist_memory_enable),
+    .A_BIST_WEN  (bist_write),
+    .A_BIST_REN  (bist_read),
+    .A_BIST_ADDR (bist_address),
+    .A_BIST_DIN  (bist_data),
+    .A_BIST_BM   ({64{1'b1}})
   );
 
 endmodule

@@ -19,7 +19,13 @@ module rxbb_results (
   input  logic [8:0]  mbus_wdata,
   input  logic [1:0]  mbus_strb,
   output logic        results_mbus_done,
-  output logic [31:0] results_mbus_rdata
+  output logic [31:0] results_mbus_rdata,
+
+  input  logic        clk_mbist,
+  input  logic        mbist_clock_hold,
+  input  logic        mbist_clear,
+  input  logic [15:0] mbist_command,
+  output logic        mbist_fail
 );
 
   logic request;
@@ -41,7 +47,7 @@ module rxbb_results (
   // open for the edge after each decision below, and for the capture after a read
   logic read_now;
 
-  assign gate_enable = read_next | pop_next | write_next | read_now;
+  assign gate_enable = read_next | pop_next | write_next | read_now | mbist_clock_hold;
 
   rxbb_clock_gate u_gate_results (
     .clk       (clk),
@@ -95,7 +101,7 @@ module rxbb_results (
     pop_amount <= {mbus_strb[1] & mbus_wdata[8], mbus_strb[0] ? mbus_wdata[7:0] : 8'd0};
   end
 
-  // ring counters, behind the gate
+  // ring counters, behind the gate, emptied again after a self-test
   logic [8:0] write_count;
   logic [8:0] read_count;
   logic [8:0] unread;
@@ -112,6 +118,9 @@ module rxbb_results (
       write_count <= '0;
       read_count <= '0;
       lost <= '0;
+    end else if (mbist_clear) begin
+      write_count <= '0;
+      read_count <= '0;
     end else begin
       if (write_now && !full) begin
         write_count <= write_count + 9'd1;
@@ -135,15 +144,51 @@ module rxbb_results (
 
   // result macro and its capture register
   logic [63:0] ram_read_data;
+
   logic [63:0] capture;
+  logic        function_hold;
+  logic        bist_enable;
+  logic        bist_memory_enable;
+  logic        bist_write;
+  logic        bist_read;
+  logic [7:0]  bist_address;
+  logic [63:0] bist_data;
+
+  rxbb_mbist_collar #(
+    .WIDTH (64),
+    .DEPTH (256),
+    .PORTS (1),
+    .GROUP (3)
+  ) u_collar (
+    .clk                (clk_mbist),
+    .reset              (reset),
+    .test_mode          (test_mode),
+    .command            (mbist_command),
+    .capture            (capture),
+    .function_hold      (function_hold),
+    .bist_enable        (bist_enable),
+    .bist_memory_enable (bist_memory_enable),
+    .bist_write         (bist_write),
+    .bist_read          (bist_read),
+    .bist_address       (bist_address),
+    .bist_data          (bist_data),
+    .fail               (mbist_fail)
+  );
 
   rxbb_ram_1p256x64 u_ram (
-    .clk        (gated_clk),
-    .enable     (read_now | (write_now & ~full)),
-    .write      (~read_now),
-    .address    (read_now ? read_entry : write_count[7:0]),
-    .write_data (result_ready ? result_word : miss_word),
-    .read_data  (ram_read_data)
+    .clk                (gated_clk),
+    .enable             (read_now | (write_now & ~full)),
+    .write              (~read_now),
+    .address            (read_now ? read_entry : write_count[7:0]),
+    .write_data         (result_ready ? result_word : miss_word),
+    .read_data          (ram_read_data),
+    .function_hold      (function_hold),
+    .bist_enable        (bist_enable),
+    .bist_memory_enable (bist_memory_enable),
+    .bist_write         (bist_write),
+    .bist_read          (bist_read),
+    .bist_address       (bist_address),
+    .bist_data          (bist_data)
   );
 
   // no enable in front: the read path has no room for a mux, and the macro

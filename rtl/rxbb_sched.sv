@@ -27,7 +27,13 @@ module rxbb_sched (
   input  logic        mbus_window,
   input  logic [9:2]  mbus_addr,
   output logic        sched_mbus_done,
-  output logic [31:0] sched_mbus_rdata
+  output logic [31:0] sched_mbus_rdata,
+
+  input  logic        clk_mbist,
+  input  logic        mbist_clock_hold,
+  input  logic [15:0] mbist_command,
+  output logic [1:0]  mbist_fail,
+  output logic        sched_idle
 );
 
   localparam int TAKE_SPACING = 10;
@@ -56,22 +62,89 @@ module rxbb_sched (
   logic [63:0] write_word_a;
   logic [63:0] write_word_b;
 
+  // self-test collars, both macros in group 2
+  logic [1:0]   function_hold;
+  logic [1:0]   bist_enable;
+  logic [1:0]   bist_memory_enable;
+  logic [1:0]   bist_write;
+  logic [1:0]   bist_read;
+  logic [11:0]  bist_address;
+  logic [127:0] bist_data;
+  logic [63:0]  capture_a;
+  logic [63:0]  capture_b;
+
+  rxbb_mbist_collar #(
+    .WIDTH (64),
+    .DEPTH (64),
+    .PORTS (1),
+    .GROUP (2)
+  ) u_collar_word_a (
+    .clk                (clk_mbist),
+    .reset              (reset),
+    .test_mode          (test_mode),
+    .command            (mbist_command),
+    .capture            (capture_a),
+    .function_hold      (function_hold[0]),
+    .bist_enable        (bist_enable[0]),
+    .bist_memory_enable (bist_memory_enable[0]),
+    .bist_write         (bist_write[0]),
+    .bist_read          (bist_read[0]),
+    .bist_address       (bist_address[5:0]),
+    .bist_data          (bist_data[63:0]),
+    .fail               (mbist_fail[0])
+  );
+
+  rxbb_mbist_collar #(
+    .WIDTH (64),
+    .DEPTH (64),
+    .PORTS (1),
+    .GROUP (2)
+  ) u_collar_word_b (
+    .clk                (clk_mbist),
+    .reset              (reset),
+    .test_mode          (test_mode),
+    .command            (mbist_command),
+    .capture            (capture_b),
+    .function_hold      (function_hold[1]),
+    .bist_enable        (bist_enable[1]),
+    .bist_memory_enable (bist_memory_enable[1]),
+    .bist_write         (bist_write[1]),
+    .bist_read          (bist_read[1]),
+    .bist_address       (bist_address[11:6]),
+    .bist_data          (bist_data[127:64]),
+    .fail               (mbist_fail[1])
+  );
+
   rxbb_ram_1p64x64 u_ram_word_a (
-    .clk        (clk),
-    .enable     (ram_a_enable),
-    .write      (ram_a_write),
-    .address    (ram_a_address),
-    .write_data (write_word_a),
-    .read_data  (ram_a_read_data)
+    .clk                (clk),
+    .enable             (ram_a_enable),
+    .write              (ram_a_write),
+    .address            (ram_a_address),
+    .write_data         (write_word_a),
+    .read_data          (ram_a_read_data),
+    .function_hold      (function_hold[0]),
+    .bist_enable        (bist_enable[0]),
+    .bist_memory_enable (bist_memory_enable[0]),
+    .bist_write         (bist_write[0]),
+    .bist_read          (bist_read[0]),
+    .bist_address       (bist_address[5:0]),
+    .bist_data          (bist_data[63:0])
   );
 
   rxbb_ram_1p64x64 u_ram_word_b (
-    .clk        (clk),
-    .enable     (ram_b_enable),
-    .write      (ram_b_write),
-    .address    (ram_b_address),
-    .write_data (write_word_b),
-    .read_data  (ram_b_read_data)
+    .clk                (clk),
+    .enable             (ram_b_enable),
+    .write              (ram_b_write),
+    .address            (ram_b_address),
+    .write_data         (write_word_b),
+    .read_data          (ram_b_read_data),
+    .function_hold      (function_hold[1]),
+    .bist_enable        (bist_enable[1]),
+    .bist_memory_enable (bist_memory_enable[1]),
+    .bist_write         (bist_write[1]),
+    .bist_read          (bist_read[1]),
+    .bist_address       (bist_address[11:6]),
+    .bist_data          (bist_data[127:64])
   );
 
   // nb words, at most one every TAKE_SPACING cycles so that a pass stays short
@@ -140,15 +213,13 @@ module rxbb_sched (
   // capture at the macro pins, with no enable in front: the read path has no
   // room for a mux. the registered gates open for the edge after each read,
   // and the macro holds its output between reads
-  logic [63:0] capture_a;
-  logic [63:0] capture_b;
   logic        capture_a_clock;
   logic        capture_b_clock;
 
   rxbb_clock_gate #(.REGISTERED(1)) u_gate_capture_a (
     .clk       (clk),
     .reset     (reset),
-    .enable    (mbus_read_a | dispatch_read),
+    .enable    (mbus_read_a | dispatch_read | mbist_clock_hold),
     .test_mode (test_mode),
     .gated_clk (capture_a_clock)
   );
@@ -156,7 +227,7 @@ module rxbb_sched (
   rxbb_clock_gate #(.REGISTERED(1)) u_gate_capture_b (
     .clk       (clk),
     .reset     (reset),
-    .enable    (mbus_read_b | scan_read),
+    .enable    (mbus_read_b | scan_read | mbist_clock_hold),
     .test_mode (test_mode),
     .gated_clk (capture_b_clock)
   );
@@ -633,6 +704,10 @@ module rxbb_sched (
     cmd_sample <= stage_2_sample;
     cmd_start <= stage_2_start;
   end
+
+  // idle for the self-test: nothing pending, written, reported or on its way west
+  assign sched_idle = pending == '0 && !write_valid && queue_count == 3'd0 && !miss_valid && !command_valid
+                   && !stage_1_valid && !stage_2_valid && !cmd_valid;
 
   // register bus: TIME, PENDING_LO, PENDING_HI, NB_DROPS and the context window
   logic        mbus_register;

@@ -34,7 +34,8 @@ module rxbb_window (
   output logic [3:0]  fold_done_code,
   output logic [31:0] fold_done_start,
   output logic [2:0]  fold_done_sample,
-  output logic        fold_done_gap
+  output logic        fold_done_gap,
+  output logic        window_idle
 );
 
   // time base, T(E) is the count seen before edge E
@@ -315,6 +316,10 @@ module rxbb_window (
       fold_done_gap <= record_gap[finish_set];
     end
   end
+
+  // no command held, no window open and no fold finishing
+  assign window_idle = !command_loaded && !steps_loaded && !pending && !position_valid && finish_delay == 10'd0
+                    && !fold_done;
 
   // front end enable and front clock request
   // the front clock request holds until T_last + 11, past the last write at T_last + 6,
