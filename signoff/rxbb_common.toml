@@ -45,9 +45,9 @@ reason = "the access is held in apb_clk while the request is high, and the main 
 
 [[crossing]]
 scheme = "qualified"
-from = ["u_apb.response_data"]
-to = ["u_apb.apb_rdata"]
-reason = "the response is held in clk while the acknowledge is high, and the APB side loads it only on finish, which follows the synchronized acknowledge (ack_seen)"
+from = ["u_apb.response_data", "u_apb.response_error"]
+to = ["u_apb.apb_rdata", "u_apb.apb_slverr"]
+reason = "the response and its error bit, set for a memory-window access refused while the self-test runs, are held in clk while the acknowledge is high, and the APB side loads them only on finish, which follows the synchronized acknowledge (ack_seen)"
 
 [[inserted]]
 hold = { scan_en = 0 }
