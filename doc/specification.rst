@@ -204,6 +204,13 @@ Unit                            Function and stages
 ``rxbb_apb``                    APB4 slave in ``apb_clk``, handshake to the
                                 main domain, interrupt
 ``rxbb_results``                256-entry ring of results
+``rxbb_mbist``                  memory self-test controller: register-bus
+                                target, start decision, March C- sequence,
+                                command tree to the collars (3 stages) and
+                                return of the fail flags (2 stages)
+``rxbb_mbist_collar`` (19)      drives one macro's BIST pins from registers
+                                and compares its capture register with the
+                                expected word
 ``rxbb_reset``                  reset synchronizer and one reset register per
                                 region
 ``rxbb_clock_gate``,            clock gate with its enable register, two-flop
@@ -262,13 +269,36 @@ Results, to ``rxbb_results``: ``result_valid``, ``result_word[63:0]`` and
 ``results_pending`` (at least one unread result) to ``rxbb_apb``.
 
 Main-domain register bus, from the main side of ``rxbb_apb``:
-``mbus_request`` (one-cycle pulse), ``mbus_target[4:0]`` (one-hot: scheduler,
-window controller, CIR store, detector, results), ``mbus_write``,
+``mbus_request`` (one-cycle pulse), ``mbus_target[5:0]`` (one-hot: scheduler,
+window controller, CIR store, detector, results, self-test controller),
+``mbus_write``,
 ``mbus_addr[15:0]``, ``mbus_wdata[31:0]`` and ``mbus_strb[3:0]``. Each target
 answers every request to it, within 64 cycles, with a one-cycle
 ``*_mbus_done`` and ``*_mbus_rdata[31:0]``, which is zero while done is low.
 ``rxbb_apb`` decodes the map, so a target only sees reads of its registers and
-memories and writes of its writable registers.
+memories and writes of its writable registers. While the self-test runs, the
+main side of ``rxbb_apb`` sends a memory-window access to no target and
+answers it itself with an error bit, which returns beside the read data.
+
+Memory self-test, from ``rxbb_mbist``: a 16-bit command to the collars of each
+unit (below), ``mbist_busy`` to the main side of ``rxbb_apb``, a hold of
+``nb_ready`` to ``rxbb_nb_rx``, copies of ``busy`` that hold the macro gates
+open, and one-cycle clears of the result counters and of the CIR ring status.
+To ``rxbb_mbist``: ``window_idle``, ``sched_idle``, ``nb_idle`` and
+``store_idle``, which are combinational, and one fail flag from each collar.
+
+=======  ===========  ====================================================
+Bits     Field        Meaning
+=======  ===========  ====================================================
+[15]     hold         hold the functional ``MEN`` low
+[14]     enable       level of ``BIST_EN``
+[13]     read         read of the addressed word, compared later
+[12]     write        write of the addressed word
+[11:10]  group        group that performs the read or write
+[9]      checker      checkerboard background
+[8]      value        0 for w0 and r0, 1 for w1 and r1
+[7:0]    address      word address
+=======  ===========  ====================================================
 
 Resets: ``reset_region[5:0]`` from ``rxbb_reset``, active high and
 synchronous, one register each for the west units (0), the fold lanes (1), the
@@ -361,14 +391,38 @@ masks), or faults in the functional inputs of the macros, which the test
 bypasses through the BIST multiplexer inside the macro. Faults in the logic
 outside the macros are left to scan test.
 
-Start. A start request sets ``busy`` and a hold flag that lowers ``nb_ready``
-at the NB receiver. The controller then waits until the receive buffer is
-empty and the window command pipeline holds no command, and checks the idle
-condition of the interface (no pending anchor, no candidate dispatched, no
-command held or window open in the window controller, correlator and detector
-idle). An idle function is taken: every anchor's valid bit is cleared, the
-scheduler is held (no pass, no dispatch, no context access) and the test
-runs. Otherwise ``refused`` is set and the hold is released.
+Start. Let R be the edge that takes a start request. It sets ``busy`` and a
+hold flag, whose copy beside the NB receiver is set at R + 1, so ``nb_ready``
+falls at R + 2 and the last word that can be transferred is sampled at that
+edge. Each unit reports whether it is idle, and each report reaches the
+controller through three registers, so that the controller sees every unit in
+the same cycle. At R + 6 the controller looks at the cycle after R + 2:
+
+========================  ==================================================
+Unit                      Idle when
+========================  ==================================================
+NB receiver               the buffer is empty and no word is being pushed
+scheduler                 no anchor is pending, no word is being written, no
+                          late or overlap report is queued and the command
+                          pipeline is empty
+window controller         no command is held and no window is open or
+                          finishing its fold
+CIR store and detector    ``CIR_STATUS`` bit 3 is low and no CIR has just
+                          been completed
+========================  ==================================================
+
+If every unit is idle, the test takes the memories at that edge, S = R + 6.
+Otherwise ``refused`` is set, ``busy`` and the hold flag fall at R + 6 and
+``nb_ready`` rises at R + 8, so a refused start holds ``nb_ready`` low for 6
+edges. A word still in the receive buffer in that cycle refuses the start at once,
+since it will make its anchor pending once the scheduler takes it.
+
+Because the pending bits are the anchors' valid bits and all of them are clear
+when the test takes the memories, no estimate received before the test is
+served after it. The scheduler needs no hold of its own during the test. The
+buffer stays empty while ``nb_ready`` is low, a pass that finds no pending
+anchor reads no context and dispatches nothing, and the APB slave answers
+context accesses itself.
 
 Guard cycles. The macros' datasheet forbids an access in the cycle before and
 the cycle after ``BIST_EN`` changes. The controller leaves two idle cycles
@@ -393,22 +447,73 @@ the controller on a wire of its own.
 
 Command pipeline. Commands reach every collar through the same number of
 register stages, so that every macro of a group performs the same operation at
-the same edge, and no net spans more than about 1.5 mm in a cycle. The fail
-flags return through register stages of their own.
+the same edge, and no net spans more than about 1.5 mm in a cycle. The
+controller's command register feeds a west and an east stage. The west stage
+feeds one stage per fold lane, and the east stage one stage each for the CIR
+store, the contexts and the results. The collar's pin registers are the third
+stage. Each fail flag returns through a local and a regional stage, and the
+controller loads ``MBIST_FAIL`` from the regional stage.
+
+Sequence. The operations follow each other without a gap across backgrounds
+and groups. A read sampled by its macro at edge X is captured at X + 1 and
+compared at X + 2. The edges of a test, counted from the edge S that takes the
+memories, are:
+
+====================  =======================================================
+Edge                  Event
+====================  =======================================================
+S                     the controller issues the hold
+S + 3                 the collars hold the functional ``MEN`` low
+S + 5                 ``BIST_EN`` rises at every macro
+S + 7 to S + 20,486   the collars drive the 20,480 operations, one a cycle
+S + 20,489            ``BIST_EN`` falls at every macro, and the last read is
+                      compared
+S + 20,491            the collars release the functional ``MEN``, and the
+                      last fail flag reaches the regional stage
+S + 20,507            ``busy`` falls, ``done``, ``fail`` and ``MBIST_FAIL``
+                      are set, the ring and the CIR status are cleared
+S + 20,508            ``nb_ready`` rises
+====================  =======================================================
+
+The test therefore sets ``done`` exactly 20,507 edges after the edge that
+takes the memories. The controller could load ``MBIST_FAIL`` at S + 20,492, and
+the 15 edges of padding after it make the count from R, where ``nb_ready``
+falls at R + 2 and rises at R + 20,514, the interface's 20,512 edges.
+
+==============================  ============================================
+Path                            Latency
+==============================  ============================================
+command, controller to pins     3 edges
+read to capture to compare      1 edge to the capture register, 1 to the
+                                fail flop
+fail flop to ``MBIST_FAIL``     2 stages, then the load at the end
+guard cycles                    2 idle cycles on each side of each change
+                                of ``BIST_EN``
+last compare to ``done``        18 edges, of which 15 are padding
+idle report to the decision     3 registers
+hold flag to ``nb_ready``       1 stage, then the ``nb_ready`` register
+``busy`` to the macro gates     1 stage, then each gate's enable register
+==============================  ============================================
 
 Reset. A main-domain reset ends the test. Each collar lowers ``BIST_MEN`` at
 the first edge at which it sees its region's reset, and ``BIST_EN`` two edges
 later, which the four-edge minimum reset allows, so that ``BIST_EN`` never
-changes beside an access.
+changes beside an access. The collar releases the functional ``MEN`` with
+``BIST_EN``, and the units' own reset keeps their enables low for the guard
+cycles after it. The controller takes the reset of the results region.
 
 Clocking. Each port's ``BIST_CLK`` is connected to the net of that port's
 functional clock pin, because the macros' Liberty times ``DOUT`` from the
 functional clock pin only and the macro switches its clock with ``BIST_EN``.
 The controller, the pipeline stages and the collars sit behind a clock gate of
 their own, ``u_gate_mbist``, which is open while a test is requested or
-running, during the main-domain reset and in ``test_mode``. While the test
-runs, its busy flag holds open the gates that feed the macros and their
-capture registers. ``BIST_EN`` has no timing arc in the Liberty and is held
+running, during the main-domain reset and in ``test_mode``. It takes its
+enable directly (``REGISTERED = 0``) from the register-bus request to the
+controller, the controller's bus and answer registers, ``busy`` and a copy of
+``busy`` one edge later, so that every register behind it is at rest when it
+closes. While the test runs, copies of ``busy`` hold open the gates that feed
+the macros and their capture registers: the front gate, the CIR store's gate,
+the scheduler's two capture gates and the results gate. ``BIST_EN`` has no timing arc in the Liberty and is held
 static while a macro is active. Every test register is a scan flop in the
 chains, and every test path is timed at ``clk`` in ``func``, with no multicycle
 or false path.
@@ -424,8 +529,8 @@ clock names ``clk`` and ``apb_clk`` in both modes.
 Most flip-flops sit behind root-level clock gates (``sg13g2_slgcp_1`` in
 ``rxbb_clock_gate``) placed near the clock root at the die centre: one per
 correlator cluster of 8 lags, one for the front (input registers, NCO,
-derotators, aligner and fold lanes), one for the CIR store and detector, and
-one for the result path. Each SRAM is gated together with its capture
+derotators, aligner and fold lanes), one for the CIR store and detector, one
+for the result path and one for the memory self-test. Each SRAM is gated together with its capture
 registers. Each root gate's enable register sits beside the gate but is
 clocked from a balanced leaf like any other flop, and the enable is decided
 one cycle ahead. In the control units, the registers that are loaded only on
@@ -493,13 +598,16 @@ setup at the scan capture flop and 0.18 ns of uncertainty, the path has
 tree at least 0.45 ns ahead of its capture registers' clock, on a branch that
 the two share until about 0.5 ns above the leaves, which gives about +0.3 ns
 and room for 30 um from the pin to the capture flop. Read data is captured at
-the pin with no logic between, and everything after it is a new cycle.
+the pin with no logic between, and everything after it is a new cycle,
+including the self-test's compare.
 
 SRAM inputs. The macros' setup times are negative, so their inputs keep more
 than 4 ns of slack, but their hold times are large (about 1.0 ns on data and
 0.9 ns on address at the slow corner, up to 0.38 ns at the fast corner). Hold
 is repaired at both corners, and each lane channel keeps room for about 100
-delay cells.
+delay cells. The collars drive the BIST inputs from registers beside the pin
+edge. Each background's data word needs two registers only, for its even and
+its odd bits.
 
 Long wires. Each lane's capture register drives one replica register per
 correlator cluster over up to about 4 mm, with about 5 ns available, and each
