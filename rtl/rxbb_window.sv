@@ -34,7 +34,8 @@ module rxbb_window (
   output logic [3:0]  fold_done_code,
   output logic [31:0] fold_done_start,
   output logic [2:0]  fold_done_sample,
-  output logic        fold_done_gap
+  output logic        fold_done_gap,
+  output logic        window_idle
 );
 
   // time base, T(E) is the count seen before edge E
@@ -316,6 +317,10 @@ module rxbb_window (
     end
   end
 
+  // no command held, no window open and no fold finishing
+  assign window_idle = !command_loaded && !steps_loaded && !pending && !position_valid && finish_delay == 10'd0
+                    && !fold_done;
+
   // front end enable and front clock request
   // the front clock request holds until T_last + 11, past the last write at T_last + 6,
   // so that every valid bit behind the gate has cleared before it closes
@@ -342,6 +347,7 @@ module rxbb_window (
   logic [5:0] answer_data;
   logic       answer_clock;
   logic       bus_clock;
+  logic [5:0] gain_request;
 
   always_ff @(posedge clk) begin
     if (reset) begin
@@ -349,6 +355,7 @@ module rxbb_window (
       access_request <= 1'b0;
       answer_done <= 1'b0;
       window_mbus_done <= 1'b0;
+      gain_request <= 6'd0;
       fe_gain <= 6'd0;
     end else begin
       bus_request <= mbus_request && mbus_select;
@@ -356,7 +363,11 @@ module rxbb_window (
       answer_done <= access_request;
       window_mbus_done <= answer_done;
       if (access_request && access_write && access_byte_enable)
-        fe_gain <= access_wdata;
+        gain_request <= access_wdata;
+
+      // a write waits while the front end is enabled, so that a window keeps one gain
+      if (!fe_rx_en)
+        fe_gain <= gain_request;
     end
   end
 
