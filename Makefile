@@ -75,7 +75,7 @@ include tools/checks.mk
 include tools/equiv.mk
 
 HOOKS := flow/config.mk flow/tracks.tcl flow/fastroute.tcl flow/pins.tcl flow/floorplan.tcl flow/pdn.tcl \
-	flow/scan_swap.tcl tools/keep_logic.tcl
+	flow/scan_swap.tcl tools/keep_logic.tcl eco/rxbb_base_1.1_pins.csv eco/rxbb_narrow_1.1_pins.csv
 
 .PHONY: synth floorplan place cts route final eco handoff pins drc-extra check picture clean clock-check clock-check-cts clock-check-bad ci \
 	signoff signoff-revision release
@@ -111,7 +111,8 @@ $(RESULTS)/2_floorplan.odb: $(BASE_RESULTS)/3_2_place_iop.odb $(BASE_RESULTS)/sp
 	cp $(BASE_RESULTS)/1_2_yosys.v $(BASE_RESULTS)/1_2_yosys.sdc $(BASE_RESULTS)/spare_clocks.txt $(RESULTS)/
 	cp $(BASE_RESULTS)/2_floorplan.sdc $(RESULTS)/2_floorplan.sdc
 	NARROW_BASE_DB=$(CURDIR)/$< NARROW_OUT_DB=$(CURDIR)/$@ NARROW_REPAIR_SETTINGS=tools/keep_logic.tcl \
-	$(foreach setting,DIE_AREA CORE_AREA PLACE_SITE MAKE_TRACKS FASTROUTE_TCL PDN_TCL MIN_ROUTING_LAYER MAX_ROUTING_LAYER,\
+	$(foreach setting,DIE_AREA CORE_AREA PLACE_SITE MAKE_TRACKS FASTROUTE_TCL FOOTPRINT_TCL PIN_CONTRACT PDN_TCL \
+	  MIN_ROUTING_LAYER MAX_ROUTING_LAYER,\
 	  $(setting)="$(call FLOW_SETTING,$(setting))") \
 	  $(TIME) $(call run_router,flow/narrow.tcl,$(PNR_WORK)/logs/ihp-sg13g2/$(TOP)/base/2_narrow.log)
 endif

@@ -68,7 +68,8 @@ export DIE_AREA = 0 0 $(DIE_WIDTH) $(DIE_HEIGHT)
 export CORE_AREA = $(MARGIN_X_UM) $(MARGIN_Y_UM) \
 	$(shell awk 'BEGIN {printf "%.2f %.2f", $(MARGIN_X_UM) + $(CORE_WIDTH), $(MARGIN_Y_UM) + $(CORE_HEIGHT)}')
 
-# floorplan
+# floorplan, with every pin from the revision's release 1.1 pin list
+export PIN_CONTRACT = $(abspath $(FLOW_DIR)../eco/rxbb_$(if $(filter 1,$(NARROW)),narrow,base)_1.1_pins.csv)
 export MAKE_TRACKS = $(FLOW_DIR)tracks.tcl
 export FOOTPRINT_TCL = $(FLOW_DIR)pins.tcl
 export MACRO_PLACEMENT_TCL = $(FLOW_DIR)floorplan.tcl

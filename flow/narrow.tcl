@@ -7,7 +7,6 @@ if {[ord::microns_to_dbu $die_y1] != [$old_die yMax] || [ord::microns_to_dbu $di
   utl::error FLW 960 "the narrow die must keep the base's height and west edge"
 }
 set new_east [ord::microns_to_dbu $die_x1]
-set shift [expr {$new_east - [$old_die xMax]}]
 
 # nothing of the base may stand in the ceded strip but standard cells, which are placed again
 foreach inst [$block getInsts] {
@@ -105,32 +104,14 @@ foreach entry $kept_spares {
 # spare groups in the ceded strip move into the core
 source [file join [file dirname [info script]] spares.tcl]
 
-# east pins move with the edge and keep their y; the other edges keep every coordinate
-set moved 0
+# every pin again from the narrow revision's release 1.1 pin list, which moves the east pins with the edge
 foreach bterm [$block getBTerms] {
-  if {[[$bterm getNet] getSigType] in {POWER GROUND}} continue
+  if {[$bterm getSigType] in {POWER GROUND}} continue
   foreach bpin [$bterm getBPins] {
-    set boxes [$bpin getBoxes]
-    set east 0
-    foreach box $boxes {
-      if {[$box xMax] >= [$old_die xMax]} {
-        set east 1
-      }
-    }
-    if {$east} {
-      set shapes [lmap box $boxes {list [$box getTechLayer] [$box xMin] [$box yMin] [$box xMax] [$box yMax]}]
-      odb::dbBPin_destroy $bpin
-      set bpin [odb::dbBPin_create $bterm]
-      foreach shape $shapes {
-        lassign $shape layer x0 y0 x1 y1
-        odb::dbBox_create $bpin $layer [expr {$x0 + $shift}] $y0 [expr {$x1 + $shift}] $y1
-      }
-      incr moved
-    }
-    $bpin setPlacementStatus FIRM
+    odb::dbBPin_destroy $bpin
   }
 }
-utl::info FLW 963 "$moved east pins moved by [ord::dbu_to_microns $shift] um"
+source $::env(FOOTPRINT_TCL)
 
 # the grid again on the new core: the straps keep their x, since they count from the core's west edge
 foreach net [$block getNets] {

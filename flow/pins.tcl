@@ -1,44 +1,40 @@
+# every signal pin at its centre and layer in the revision's release 1.1 pin list, so that the chip's wiring
+# to the block stays as it was; the pins are fixed and io placement leaves them alone
 set block [ord::get_db_block]
-set die [$block getDieArea]
-set die_width [ord::dbu_to_microns [$die dx]]
-set die_height [ord::dbu_to_microns [$die dy]]
+set contract $::env(PIN_CONTRACT)
+if {[catch {open $contract} file]} {
+  utl::error FLW 900 "cannot read the pin list $contract"
+}
+set lines [split [string trimright [read $file] \n] \n]
+close $file
 
-proc ports_matching {pattern} {
-  set names {}
-  foreach bterm [[ord::get_db_block] getBTerms] {
-    if {[regexp $pattern [$bterm getName]]} {
-      lappend names [$bterm getName]
-    }
+# pin shapes as release 1.1 drew them, 0.72 um into the die and one wire wide along the edge
+set depth 0.72
+set width 0.20
+
+set placed [dict create]
+set number 0
+foreach line $lines {
+  incr number
+  if {[string match #* $line] || $line eq "edge,pin,layer,x_um,y_um"} continue
+  if {![regexp {^(west|east|north|south),([^,]+),(Metal[2-5]),(-?[0-9.]+),(-?[0-9.]+)$} $line -> edge name layer x y]} {
+    utl::error FLW 902 "$contract line $number not understood: $line"
   }
-  return [lsort -dictionary $names]
+  if {[$block findBTerm $name] eq "NULL"} {
+    utl::error FLW 903 "$contract names $name, which the design lacks"
+  }
+  set size [expr {$edge in {west east} ? [list $depth $width] : [list $width $depth]}]
+  place_pin -pin_name $name -layer $layer -location [list $x $y] -pin_size $size
+  dict set placed $name 1
 }
 
-proc pin_span {edge low high names} {
-  if {![llength $names]} {
-    utl::error FLW 901 "no ports for the $edge edge"
+foreach bterm [$block getBTerms] {
+  if {[$bterm getSigType] in {POWER GROUND}} continue
+  if {![dict exists $placed [$bterm getName]]} {
+    utl::error FLW 904 "[$bterm getName] is not in $contract"
   }
-  set_io_pin_constraint -group -order -region "$edge:[format %.2f $low]-[format %.2f $high]" -pin_names $names
+  foreach bpin [$bterm getBPins] {
+    $bpin setPlacementStatus FIRM
+  }
 }
-
-# west: adc and front end at mid-height, 4 um apart
-set west [concat [ports_matching {^adc_}] [ports_matching {^fe_}]]
-set span [expr {4.0 * [llength $west]}]
-pin_span left [expr {($die_height - $span) / 2}] [expr {($die_height + $span) / 2}] $west
-
-# east: nb link at mid-height
-set east [ports_matching {^nb_}]
-set span [expr {4.0 * [llength $east]}]
-pin_span right [expr {($die_height - $span) / 2}] [expr {($die_height + $span) / 2}] $east
-
-# north: apb and irq between 0.55 and 0.85 of the width
-set north [concat [ports_matching {^apb_}] [ports_matching {^irq$}]]
-pin_span top [expr {0.58 * $die_width}] [expr {0.82 * $die_width}] $north
-
-# south: clk at the centre, reset and scan beside it
-pin_span bottom [expr {0.5 * $die_width - 2.0}] [expr {0.5 * $die_width + 2.0}] [ports_matching {^clk$}]
-set south_west [concat [ports_matching {^rst_n$}] [ports_matching {^test_mode$}] [ports_matching {^scan_en$}] \
-  [ports_matching {^scan_in}]]
-pin_span bottom [expr {0.36 * $die_width}] [expr {0.48 * $die_width}] $south_west
-pin_span bottom [expr {0.52 * $die_width}] [expr {0.64 * $die_width}] [ports_matching {^scan_out}]
-
-place_pins -hor_layers Metal3 -ver_layers Metal2 -min_distance 2
+utl::info FLW 905 "[dict size $placed] pins placed from $contract"
