@@ -422,6 +422,16 @@ check-spares-bad: $(PLACED_DEF)
 	$(call spares_case,unclocked,MISS: spare_000_flop_0 is clocked by nothing)
 	$(call spares_case,renamed,MISS: .* spare groups of 15 cells, 1 incomplete)
 
+# the check must fail on a port register moved 1,600 um from its pin
+PORTS_BAD := $(VERIF)/ports_bad
+.PHONY: check-ports-bad
+check-ports-bad: $(PLACED_DEF)
+	mkdir -p $(PORTS_BAD)
+	sed -f tests/cases/ports_far.sed $(PLACED_DEF) > $(PORTS_BAD)/far.def
+	if cmp -s $(PLACED_DEF) $(PORTS_BAD)/far.def; then echo "check-ports-far: tests/cases/ports_far.sed changed nothing"; exit 1; fi
+	$(call expect_fail,CHECK_DEF=$(PORTS_BAD)/far.def $(CHECK_RUN),check-ports-far,MISS: fe port registers within 200.0 um of their pins. farthest 1[0-9][0-9][0-9].[0-9] um .u_window.fe_gain[^ ]*0[^ ]* at fe_gain.0.)
+	rm -f $(PORTS_BAD)/far.def
+
 # clock tree: insertion delay, skew and each macro's lead on its capture registers, at slow and fast
 CTS_DEF := $(BUILD)/cts.def
 $(CTS_DEF): $(RESULTS)/4_cts.odb

@@ -385,6 +385,147 @@ if {[info exists ::env(CHECK_FINAL)]} {
   exit 0
 }
 
+# port registers: the first register after each input and the last before each output of the port budgets,
+# traced through buffers, inverters and delay cells, and through the one gate that synthesis puts in front
+# of a register's D for its synchronous reset or load enable
+proc driver_of {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return $iterm
+    }
+  }
+  return NULL
+}
+proc input_net {inst pin} {
+  set iterm [$inst findITerm $pin]
+  if {$iterm eq "NULL"} {
+    return NULL
+  }
+  return [$iterm getNet]
+}
+proc repeater {inst} {
+  return [regexp {^sg13g2_(buf_|inv_|dlygate)} [[$inst getMaster] getName]]
+}
+proc register {inst} {
+  return [regexp {^sg13g2_s?dfrbp} [[$inst getMaster] getName]]
+}
+proc output_nets {inst} {
+  set nets {}
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+      lappend nets [$iterm getNet]
+    }
+  }
+  return $nets
+}
+# registers whose D a net reaches through repeaters, and the other gates it reaches on the way
+proc d_loads {net} {
+  set registers {}
+  set gates {}
+  set todo [list $net]
+  set seen [dict create]
+  while {[llength $todo]} {
+    set todo [lassign $todo net]
+    if {[dict exists $seen $net]} continue
+    dict set seen $net 1
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} continue
+      set inst [$iterm getInst]
+      if {[register $inst]} {
+        if {[[$iterm getMTerm] getName] eq "D"} {
+          lappend registers $inst
+        }
+      } elseif {[repeater $inst]} {
+        lappend todo {*}[output_nets $inst]
+      } else {
+        lappend gates $inst
+      }
+    }
+  }
+  return [list $registers $gates]
+}
+proc port_registers {bterm} {
+  set net [$bterm getNet]
+  if {$net eq "NULL"} {
+    return {}
+  }
+  if {[$bterm getIoType] eq "INPUT"} {
+    lassign [d_loads $net] registers gates
+    foreach gate [lsort -unique $gates] {
+      foreach out [output_nets $gate] {
+        lappend registers {*}[lindex [d_loads $out] 0]
+      }
+    }
+    return [lsort -unique $registers]
+  }
+  for {set depth 0} {$depth < 32} {incr depth} {
+    set inst [driver_of $net]
+    if {$inst eq "NULL"} {
+      return {}
+    }
+    set inst [$inst getInst]
+    if {[register $inst]} {
+      return [list $inst]
+    }
+    if {![repeater $inst]} {
+      return {}
+    }
+    set net [input_net $inst A]
+    if {$net eq "NULL"} {
+      return {}
+    }
+  }
+  return {}
+}
+
+set port_reach [ord::microns_to_dbu 200]
+set port_groups {adc {^adc_} fe {^fe_} nb {^nb_} apb {^apb_} irq {^irq$}}
+set clock_ports {apb_clk}
+set port_worst [dict create]
+set port_count [dict create]
+set port_members [dict create]
+set unregistered {}
+foreach bterm [$block getBTerms] {
+  set name [$bterm getName]
+  if {$name in $clock_ports || [$bterm getSigType] in {POWER GROUND}} continue
+  set group ""
+  foreach {key pattern} $port_groups {
+    if {[regexp $pattern $name]} {
+      set group $key
+    }
+  }
+  if {$group eq ""} continue
+  set place [pin_place $bterm]
+  if {![llength $place]} continue
+  lassign $place pin_x pin_y
+  set registers [port_registers $bterm]
+  if {![llength $registers]} {
+    lappend unregistered $name
+    continue
+  }
+  foreach inst $registers {
+    set box [$inst getBBox]
+    set distance [expr {abs(([$box xMin] + [$box xMax]) / 2 - $pin_x) + abs(([$box yMin] + [$box yMax]) / 2 - $pin_y)}]
+    dict incr port_count $group
+    dict set port_members $group [$inst getName] $inst
+    if {![dict exists $port_worst $group] || $distance > [lindex [dict get $port_worst $group] 0]} {
+      dict set port_worst $group [list $distance $name [$inst getName]]
+    }
+  }
+}
+foreach {group pattern} $port_groups {
+  if {![dict exists $port_worst $group]} {
+    miss "no port register traced from the $group ports"
+    continue
+  }
+  lassign [dict get $port_worst $group] distance name register
+  expect {$distance <= $port_reach} \
+    "$group port registers within [um $port_reach] um of their pins, farthest [um $distance] um ($register at $name, [dict get $port_count $group] registers)"
+}
+if {[llength $unregistered]} {
+  puts "      [llength $unregistered] ports reach no register through repeaters and one gate: [lrange [lsort -dictionary $unregistered] 0 7] ..."
+}
+
 # layers
 expect {[setting MIN_ROUTING_LAYER] in {Metal1 Metal2 Metal3} && [setting MAX_ROUTING_LAYER] eq "Metal5"} \
   "signals routed on [setting MIN_ROUTING_LAYER] to [setting MAX_ROUTING_LAYER]"
@@ -485,6 +626,31 @@ dict for {group insts} $groups {
   lappend centres [list [expr {$x / [llength $insts]}] [expr {$y / [llength $insts]}]]
 }
 
+# a change at an edge takes the spares beside its port registers
+set port_spare_reach [ord::microns_to_dbu 120]
+dict for {group members} $port_members {
+  set farthest 0
+  set farthest_name ""
+  dict for {name inst} $members {
+    set box [$inst getBBox]
+    set x [expr {([$box xMin] + [$box xMax]) / 2}]
+    set y [expr {([$box yMin] + [$box yMax]) / 2}]
+    set nearest ""
+    foreach centre $centres {
+      set distance [expr {abs([lindex $centre 0] - $x) + abs([lindex $centre 1] - $y)}]
+      if {$nearest eq "" || $distance < $nearest} {
+        set nearest $distance
+      }
+    }
+    if {$nearest eq "" || $nearest > $farthest} {
+      set farthest [expr {$nearest eq "" ? 2 * $port_spare_reach : $nearest}]
+      set farthest_name $name
+    }
+  }
+  expect {$farthest <= $port_spare_reach} \
+    "$group port registers within [um $port_spare_reach] um of a spare group, farthest [um $farthest] um ($farthest_name)"
+}
+
 # each lane channel, between its fold pair, holds at least three groups on its free band
 for {set lane 0} {$lane < 6} {incr lane} {
   set low [lindex [macro "^g_lane\\\\?\\\[$lane\\\\?\\\]\\.u_fold_lane\\.u_ram_set0"] 0]
@@ -573,21 +739,6 @@ foreach {net count} [lsort -stride 2 -index 1 -integer -decreasing $spare_clocks
 }
 
 # scan chains
-proc driver_of {net} {
-  foreach iterm [$net getITerms] {
-    if {[$iterm isOutputSignal]} {
-      return $iterm
-    }
-  }
-  return NULL
-}
-proc input_net {inst pin} {
-  set iterm [$inst findITerm $pin]
-  if {$iterm eq "NULL"} {
-    return NULL
-  }
-  return [$iterm getNet]
-}
 proc clock_port {net} {
   for {set depth 0} {$depth < 64 && $net ne "NULL"} {incr depth} {
     foreach bterm [$net getBTerms] {
