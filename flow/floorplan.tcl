@@ -175,7 +175,7 @@ foreach a $macros {
 # its west for its enable register; the trunk enters the lane channel at its east mouth. the local gates
 # of the control units are left to placement beside their banks
 set root_gates [list {^u_corr\.g_cluster\\?\[[0-9]+\\?\]\.u_clock_gate\.u_icg$} {^u_gate_front\.u_icg$} \
-  {^u_cir\.u_clock_gate\.u_icg$} {^u_results\.u_gate_results\.u_icg$}]
+  {^u_cir\.u_clock_gate\.u_icg$} {^u_results\.u_gate_results\.u_icg$} {^u_gate_mbist\.u_icg$}]
 set gates {}
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] getName] ne "sg13g2_slgcp_1"} continue
@@ -185,8 +185,8 @@ foreach inst [$block getInsts] {
     }
   }
 }
-if {[llength $gates] != 11} {
-  utl::error FLW 920 "expected 11 root clock gates, found [llength $gates]"
+if {[llength $gates] != 12} {
+  utl::error FLW 920 "expected 12 root clock gates, found [llength $gates]"
 }
 set gates [lsort -command {apply {{a b} {string compare [$a getName] [$b getName]}}} $gates]
 set site_width 0.48

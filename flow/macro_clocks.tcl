@@ -98,7 +98,8 @@ proc split_macro_clocks {} {
   foreach inst [[ord::get_db_block] getInsts] {
     if {![[$inst getMaster] isBlock]} continue
     set pins {}
-    foreach pin {A_CLK B_CLK} {
+    # the bist clocks share the functional pins' net, so they move with them
+    foreach pin {A_CLK B_CLK A_BIST_CLK B_BIST_CLK} {
       set iterm [$inst findITerm $pin]
       if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} continue
       lappend pins $pin
