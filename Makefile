@@ -509,6 +509,49 @@ congestion-report-bad:
 	test ! -e $(CONGESTION_BAD)/bad.png
 	echo "congestion-report-bad: all three bad inputs failed"
 
+# static IR drop of each memory test group on the newest final layout at the typical corner, over the idle
+# activity of make idle-ratio, fed as sign-off feeds the grid, and the groups' power against the workload's
+# power of the whole sign-off run
+IR_DB ?= $(FINAL_DB)
+IR_SDC ?= $(RESULTS)/6_final.sdc
+IR_SPEF ?= $(dir $(IR_DB))6_final.spef
+IR_IDLE_SAIF ?= $(POWER)/idle.saif
+IR_REPORT ?= $(SIGNOFF_OUT)/whole/report.json
+IR_FEED ?= signoff/rxbb_feed_$(VARIANT).toml
+IR_LIMIT ?= 3
+IR_OUT ?= $(VERIF)/ir_groups
+IR_KIT := $(PDK_ROOT)/ihp-sg13g2/libs.ref
+IR_ENV = IR_DB=$(IR_DB) IR_SDC=$(IR_SDC) IR_SPEF=$(IR_SPEF) IR_IDLE_SAIF=$(IR_IDLE_SAIF) SAIF_SCOPE=rxbb_power_tb/bench/dut \
+	IR_FEED=$(IR_FEED) IR_TECH_LEF=$(IR_KIT)/sg13g2_stdcell/lef/sg13g2_tech.lef IR_LIMIT=$(IR_LIMIT) IR_SUPPLY=1.2 \
+	IR_WORKLOAD_MW=$$($(PYTHON_EXE) -c 'import json, sys; print(json.load(open(sys.argv[1]))["figures"]["power_mw"])' $(IR_REPORT)) \
+	IR_OUT=$(IR_OUT) CELL_LIB_TYP=$(IR_KIT)/sg13g2_stdcell/lib/sg13g2_stdcell_typ_1p20V_25C.lib CELL_LIB_SLOW=$(KIT_CELL_SLOW_LIB) \
+	MACRO_LIBS_TYP="$(foreach m,$(MACROS),$(SRAM_REF)/lib/$(m)_typ_1p20V_25C.lib)" MACRO_LIBS_SLOW="$(MACRO_SLOW_LIBS)"
+IR_RUN = $(IR_ENV) $(1) $(ROUTER) -exit -no_init -threads $(THREADS) scripts/ir_groups.tcl
+
+.PHONY: ir-groups ir-groups-bad
+ir-groups:
+	test -n "$(IR_DB)" || { echo "$@: FAIL: no final database of $(VARIANT), run the flow first"; exit 1; }
+	test -s $(IR_REPORT) || { echo "$@: FAIL: no sign-off report $(IR_REPORT), run make signoff first"; exit 1; }
+	mkdir -p $(IR_OUT)
+	status=0; $(call IR_RUN) > $(IR_OUT)/ir_groups.log 2>&1 || status=$$?; \
+	  grep '^ir_groups:' $(IR_OUT)/ir_groups.log; \
+	  test $$status -eq 0 && grep -q '^ir_groups: PASS' $(IR_OUT)/ir_groups.log \
+	  || { echo "$@: FAIL (exit $$status, log $(IR_OUT)/ir_groups.log)"; exit 1; }
+
+# the check must fail on a limit below the drop, on a workload below a group's power, on a garbled feed
+# point and on a missing activity file
+IR_BAD := $(VERIF)/ir_groups_bad
+ir-groups-bad:
+	rm -rf $(IR_BAD)
+	mkdir -p $(IR_BAD)
+	$(call expect_fail,$(call IR_RUN,IR_GROUPS=0 IR_LIMIT=0.05 IR_OUT=$(IR_BAD)/limit),ir-groups-limit,FAIL: group 0 VDD drops)
+	$(call expect_fail,$(call IR_RUN,IR_GROUPS=3 IR_WORKLOAD_MW=20 IR_OUT=$(IR_BAD)/workload),ir-groups-workload,FAIL: group 3 draws)
+	sed -f tests/cases/feed_garbled.sed $(IR_FEED) > $(IR_BAD)/garbled.toml
+	if cmp -s $(IR_FEED) $(IR_BAD)/garbled.toml; then echo "ir-groups-garbled: tests/cases/feed_garbled.sed changed nothing"; exit 1; fi
+	$(call expect_fail,$(call IR_RUN,IR_FEED=$(IR_BAD)/garbled.toml IR_OUT=$(IR_BAD)/garbled),ir-groups-garbled,FAIL: .*sources.VSS line not understood)
+	$(call expect_fail,$(call IR_RUN,IR_IDLE_SAIF=$(IR_BAD)/missing.saif IR_OUT=$(IR_BAD)/missing),ir-groups-missing,FAIL: missing input .*missing.saif)
+	echo "ir-groups-bad: all four bad inputs failed"
+
 clean:
 	rm -rf $(BUILD)/synth $(PNR_WORK) $(PLACED_DEF)
 
