@@ -13,20 +13,6 @@ BASE_RESULTS := build/base/pnr/results/ihp-sg13g2/rxbb/base
 BASE_DIE_WIDTH = $(word 3,$(shell $(PNR_MAKE) -s NARROW=0 print-DIE_AREA | sed -n 's/^DIE_AREA: //p'))
 endif
 
-# release 1.2 (CHANGE=1): a change in metal on each revision's release 1.1 layout, built beside it, with the
-# rtl and testbench patched in a copy and synthesized once as the reference for both revisions
-CHANGE ?= 0
-RELEASE_BUILD := build/$(VARIANT)
-CHANGE_PATH := $(if $(filter 1,$(CHANGE)),/change)
-CHANGE_SRC := build/change/src
-ifeq ($(CHANGE),1)
-BUILD := $(RELEASE_BUILD)/change
-SYNTH_DIR := build/change/synth
-CHECK_RESULTS = $(ECO_RESULTS)
-IDLE_DB = $(ECO_RESULTS)/6_final.odb
-BENCH_DIR = $(CHANGE_SRC)
-$(shell mkdir -p $(BUILD))
-endif
 NETLIST := $(SYNTH_DIR)/$(TOP).v
 SYNTH_AREA := $(SYNTH_DIR)/$(TOP).area
 FUNC_SDC := constraints/rxbb_func.sdc
@@ -43,9 +29,6 @@ ifeq ($(STUB),1)
 RTL_FILES := $(STUB_FILE)
 else
 RTL_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
-endif
-ifeq ($(CHANGE),1)
-RTL_FILES := $(addprefix $(CHANGE_SRC)/,$(RTL_FILES))
 endif
 RTL_LIST := $(SYNTH_DIR)/rtl.list
 $(shell mkdir -p $(SYNTH_DIR); echo "$(RTL_FILES)" | cmp -s - $(RTL_LIST) || echo "$(RTL_FILES)" > $(RTL_LIST))
@@ -86,7 +69,6 @@ cts: $(RESULTS)/4_cts.odb
 route: $(RESULTS)/5_route.odb
 final: $(FINAL_DIR)/$(TOP).def $(FINAL_DIR)/$(TOP).gds
 
-ifneq ($(CHANGE),1)
 ifneq ($(VARIANT),narrow)
 # netlist import, with a wrapper so the shared constraint file is found
 $(RESULTS)/1_synth.odb: $(NETLIST) $(FUNC_SDC) constraints/rxbb_common.sdc flow/config.mk
@@ -140,11 +122,6 @@ $(FINAL_DIR)/$(TOP).def: $(RESULTS)/6_final.odb
 $(FINAL_DIR)/$(TOP).gds: $(FINAL_DIR)/$(TOP).def
 	$(TIME) $(PNR_MAKE) do-gds
 	cp $(RESULTS)/6_final.gds $@
-else
-# a change's layouts come from its own target only, never from the flow
-$(FINAL_DIR)/$(TOP).def $(FINAL_DIR)/$(TOP).gds $(PLACED_DEF) $(CTS_DEF):
-	@echo "$@ is missing: the change's layout comes from make CHANGE=1 VARIANT=$(VARIANT) change"; exit 1
-endif
 
 # last repairs on the routed layout against sign-off's parasitics, then its report and gds in place of final's
 ECO_SPEF_DIR ?= build/signoff/$(VARIANT)/pre-eco/parasitics
@@ -343,10 +320,10 @@ pins:
 	  $(call run_router,flow/handoff.tcl,$(BUILD)/pins/pins.log)
 
 # narrow revision against the base: pins, macros, die and the ceded east strip
-BASE_PINS ?= build/base$(CHANGE_PATH)/pins/rxbb_pins.csv
-BASE_DEF ?= build/base$(CHANGE_PATH)/final/rxbb.def
-NARROW_PINS ?= build/narrow$(CHANGE_PATH)/pins/rxbb_pins.csv
-NARROW_DEF ?= build/narrow$(CHANGE_PATH)/final/rxbb.def
+BASE_PINS ?= build/base/pins/rxbb_pins.csv
+BASE_DEF ?= build/base/final/rxbb.def
+NARROW_PINS ?= build/narrow/pins/rxbb_pins.csv
+NARROW_DEF ?= build/narrow/final/rxbb.def
 NARROW_CHECK = python3 scripts/narrow_check.py --base-pins $(BASE_PINS) --base-def $(BASE_DEF) \
 	--max-width 2875.392 --min-width 2870 --lef $(CHECK_LEFS)
 
@@ -555,42 +532,27 @@ ir-groups-bad:
 clean:
 	rm -rf $(BUILD)/synth $(PNR_WORK) $(PLACED_DEF)
 
-# continuous integration: the function checks with coverage since the rtl freeze, the flow at full size
-# through routing and the eco, the early check of the placed layout, the layout and timing checks of the
-# final one, and equivalence with the rtl; then the narrow revision through routing and the eco with its pin
-# and macro check and the layout checks of its configuration. release 1.2's change in metal follows on each
-# revision's layout, with its mask digests, its frozen check and the timing of the changed layout, and on
-# the base its equivalence with the patched rtl and its scan shift. the function checks run on the patched
-# rtl and bench, with the frozen bench's own run beside them. the function checks run beside the layout, and
-# the narrow revision's flow beside the base's tree and routing once the base is placed, on 4, 6 and 5 threads.
+# continuous integration: the function checks with mutants and coverage since the rtl freeze, the flow at
+# full size through routing and the eco, the early check of the placed layout, the layout and timing checks
+# of the final one, and equivalence with the rtl; then the narrow revision through routing and the eco with
+# its pin and macro check, its proof against the base and the layout checks of its configuration. the
+# function checks run beside the layout, and the narrow revision's flow beside the base's tree and routing
+# once the base is placed, on 4, 6 and 5 threads.
 SIGNOFF_CONFIG := $(if $(filter narrow,$(VARIANT)),signoff/rxbb_narrow.toml,signoff/rxbb.toml -D variant=$(VARIANT))
 SIGNOFF_OUT := build/signoff/$(VARIANT)
-ifeq ($(CHANGE),1)
-SIGNOFF_CONFIG := signoff/rxbb_eco.toml -D variant=$(VARIANT)
-SIGNOFF_OUT := build/signoff/eco-$(VARIANT)
-endif
-CHANGE_CI_CHECKS := frozen,structure,routing,antenna,slack
-.PHONY: ci-src ci-function ci-place ci-base ci-narrow
+.PHONY: ci-function ci-place ci-base ci-narrow
 ci:
 	$(MAKE) -j3 --output-sync=target ci-function ci-base ci-narrow
-	$(MAKE) VARIANT=narrow check narrow-check
+	$(MAKE) VARIANT=narrow check narrow-check equiv-base
 	signoff run signoff/rxbb_narrow.toml --only placement,macros,grid,routing,antenna,slack,frozen \
 	  -j $(THREADS) --out build/signoff/ci-narrow
-	$(MAKE) VARIANT=narrow CHANGE=1 check-change
-	signoff run signoff/rxbb_eco.toml -D variant=narrow --only $(CHANGE_CI_CHECKS) -j $(THREADS) --out build/signoff/ci-eco-narrow
-	$(MAKE) VARIANT=narrow CHANGE=1 equiv-base
 
-ci-src:
-	$(MAKE) CHANGE=1 change-src
+ci-function:
+	signoff run signoff/rxbb.toml -D variant=base --only lock,design,bench,mutants,coverage -j 4 \
+	  --out build/signoff/ci-function
 
-ci-function: ci-src
-	signoff run signoff/rxbb.toml -D variant=base --only lock,design,bench -j 4 --out build/signoff/ci-function
-	signoff run signoff/rxbb_eco.toml -D variant=base --only lock,design,bench,mutants,coverage -j 4 \
-	  --out build/signoff/ci-function-change
-
-ci-place: ci-src
+ci-place:
 	$(MAKE) THREADS=6 place
-	$(MAKE) CHANGE=1 THREADS=6 synth
 
 ci-base: ci-place
 	$(MAKE) THREADS=6 final-eco check
@@ -598,14 +560,9 @@ ci-base: ci-place
 	signoff run $(SIGNOFF_CONFIG) --only sdc,constrained,exceptions,placement,macros,grid,routing,antenna,slack \
 	  -j 6 --out build/signoff/ci-layout
 	$(MAKE) THREADS=6 equiv
-	$(MAKE) CHANGE=1 THREADS=6 change
-	$(MAKE) CHANGE=1 THREADS=6 check-change
-	signoff run signoff/rxbb_eco.toml -D variant=base --only $(CHANGE_CI_CHECKS) -j 6 --out build/signoff/ci-eco-base
-	$(MAKE) CHANGE=1 THREADS=6 equiv scan-check
 
 ci-narrow: ci-place
 	$(MAKE) VARIANT=narrow THREADS=5 final-eco
-	$(MAKE) VARIANT=narrow CHANGE=1 THREADS=5 change
 
 # the whole sign-off of both revisions, the base first, since the narrow one starts from its database:
 # the flow to gds, the eco on the parasitics of a first timing run, the sign-off run and the project's
@@ -621,55 +578,22 @@ REVISION_CHECKS += narrow-check equiv-base
 endif
 
 # the narrow revision against the base's final netlist
-BASE_FINAL_NETLIST = $(call newest,build/base$(CHANGE_PATH)/pnr/results/ihp-sg13g2/$(TOP)/eco/6_final.v build/base$(CHANGE_PATH)/pnr/results/ihp-sg13g2/$(TOP)/base/6_final.v)
-EQUIV_NAMES := $(BUILD)/equiv_names
+BASE_FINAL_NETLIST = $(call newest,build/base/pnr/results/ihp-sg13g2/$(TOP)/eco/6_final.v build/base/pnr/results/ihp-sg13g2/$(TOP)/base/6_final.v)
 .PHONY: equiv-base
-ifneq ($(CHANGE),1)
 equiv-base:
 	test -n "$(BASE_FINAL_NETLIST)" || { echo "$@: FAIL: no final netlist of the base, run make signoff first"; exit 1; }
 	$(MAKE) equiv EQUIV_REF_NETLIST=$(BASE_FINAL_NETLIST) EQUIV_NAME=equiv_base
-else
-# the two changes took different spare flops for the requested gain, so that no register pairs with its
-# counterpart by name; copies of both netlists give those flops the same names from each change's report
-equiv-base: change-names-bad
-	test -n "$(BASE_FINAL_NETLIST)" || { echo "$@: FAIL: no final netlist of the base, run make signoff first"; exit 1; }
-	test -s build/base/change/change.txt || { echo "$@: FAIL: no change report of the base"; exit 1; }
-	test -s $(BUILD)/change.txt || { echo "$@: FAIL: no change report of $(VARIANT)"; exit 1; }
-	mkdir -p $(EQUIV_NAMES)
-	$(PYTHON_EXE) scripts/change_names.py build/base/change/change.txt $(BASE_FINAL_NETLIST) > $(EQUIV_NAMES)/base.v
-	$(PYTHON_EXE) scripts/change_names.py $(BUILD)/change.txt $(EQUIV_NETLIST) > $(EQUIV_NAMES)/$(VARIANT).v
-	$(MAKE) equiv EQUIV_REF_NETLIST=$(EQUIV_NAMES)/base.v EQUIV_NETLIST=$(EQUIV_NAMES)/$(VARIANT).v EQUIV_NAME=equiv_base
-endif
 
-# the renaming fails on a report that lacks a bit and on a flop that the netlist does not declare
-.PHONY: change-names-bad
-change-names-bad:
-	test -s $(BUILD)/change.txt || { echo "$@: FAIL: no change report of $(VARIANT)"; exit 1; }
-	mkdir -p $(EQUIV_NAMES)
-	grep -v 'fe_gain\\\[3\\\]' $(BUILD)/change.txt > $(EQUIV_NAMES)/no_bit3.txt
-	! cmp -s $(BUILD)/change.txt $(EQUIV_NAMES)/no_bit3.txt
-	if $(PYTHON_EXE) scripts/change_names.py $(EQUIV_NAMES)/no_bit3.txt $(EQUIV_NETLIST) > /dev/null 2> $(EQUIV_NAMES)/no_bit3.out; then \
-	  echo "$@: the renaming passed a report without bit 3"; exit 1; fi
-	grep -q 'FAIL: .*names no flop for bit 3' $(EQUIV_NAMES)/no_bit3.out || { cat $(EQUIV_NAMES)/no_bit3.out; echo "$@: failed, but not for bit 3"; exit 1; }
-	if $(PYTHON_EXE) scripts/change_names.py $(BUILD)/change.txt scripts/change_names.py > /dev/null 2> $(EQUIV_NAMES)/no_flop.out; then \
-	  echo "$@: the renaming passed a file that declares no flop"; exit 1; fi
-	grep -q 'FAIL: .*declares spare_[0-9]*_flop_[01] 0 times' $(EQUIV_NAMES)/no_flop.out || { cat $(EQUIV_NAMES)/no_flop.out; echo "$@: failed, but not on an undeclared flop"; exit 1; }
-	echo "$@: both bad inputs failed"
-
-# a failing own check of the base still lets the narrow revision run, and fails the target at the end. the
-# release 1.2 change of each revision follows the release 1.1 layouts, the base's first.
+# a failing own check of the base still lets the narrow revision run, and fails the target at the end
 signoff:
 	status=0; $(MAKE) VARIANT=base signoff-revision || status=1; \
-	  $(MAKE) VARIANT=narrow signoff-revision || status=1; \
-	  $(MAKE) VARIANT=base CHANGE=1 change-revision || status=1; \
-	  $(MAKE) VARIANT=narrow CHANGE=1 change-revision || status=1; exit $$status
+	  $(MAKE) VARIANT=narrow signoff-revision || status=1; exit $$status
 
-# a release: both revisions and their changes signed off to the release bars from a clean checkout, and the
-# hand-off views of the changed layouts
+# a release: both revisions signed off to the release bars from a clean checkout, and their hand-off views
 release:
 	$(MAKE) signoff SIGNOFF_ARGS=--release
-	$(MAKE) VARIANT=base CHANGE=1 handoff handoff-sdc-check
-	$(MAKE) VARIANT=narrow CHANGE=1 handoff handoff-sdc-check
+	$(MAKE) VARIANT=base handoff handoff-sdc-check
+	$(MAKE) VARIANT=narrow handoff handoff-sdc-check
 
 # the flow to gds and the eco on the parasitics of a first timing run, whose verdict is not the sign-off
 .PHONY: final-eco
@@ -683,121 +607,6 @@ signoff-revision: final-eco
 	status=0; signoff run $(SIGNOFF_CONFIG) -j $(THREADS) $(SIGNOFF_ARGS) --out $(SIGNOFF_OUT)/whole || status=1; \
 	  $(MAKE) -k $(REVISION_CHECKS) || status=1; exit $$status
 
-
-# release 1.2: the rtl, testbench and model copies with the patches of eco/ applied, for synthesis and the bench
-CHANGE_PATCHES := $(sort $(wildcard eco/*.patch))
-CHANGE_STAMP := $(CHANGE_SRC)/.patched
-.PHONY: change-src change change-revision
-change-src: $(CHANGE_STAMP)
-$(CHANGE_STAMP): $(CHANGE_PATCHES) $(wildcard rtl/*.sv tb/*.sv model/*.sv)
-	rm -rf $(CHANGE_SRC)
-	mkdir -p $(CHANGE_SRC)
-	cp -r rtl tb model $(CHANGE_SRC)/
-	for patch in $(CHANGE_PATCHES); do patch -p1 -F0 --no-backup-if-mismatch -d $(CHANGE_SRC) < $$patch || exit 1; done
-	touch $@
-$(CHANGE_SRC)/%.sv: $(CHANGE_STAMP) ;
-
-# the change in metal on the revision's release 1.1 layout, whose gds must first match the masks' digests,
-# then its report, parasitics and gds as the flow writes them, a picture of its region, and the masks that
-# it changes
-RELEASE_RESULTS := $(RELEASE_BUILD)/pnr/results/ihp-sg13g2/$(TOP)/eco
-RELEASE_GDS := $(RELEASE_BUILD)/final/$(TOP).gds
-
-# nets whose capacitance the change raised to 80% of their driver's limit or more are routed again once,
-# because their release 1.1 routes can run far longer than needed beside the change's new wires
-CHANGE_VICTIMS = python3 scripts/change_victims.py --before $(RELEASE_BUILD)/final/$(TOP).spef \
-	--after $(ECO_RESULTS)/6_final.spef --def $(ECO_RESULTS)/6_final.def --lib $(CELL_SLOW_LIB) --fraction 0.8
-change: $(NETLIST) flow/change.tcl flow/change_reroute.tcl scripts/change_victims.py scripts/change_picture.py
-	test "$(CHANGE)" = 1 || { echo "change: FAIL: give CHANGE=1"; exit 1; }
-	test -s $(RELEASE_RESULTS)/6_final.odb || { echo "change: FAIL: no release 1.1 layout of $(VARIANT), run make VARIANT=$(VARIANT) final-eco"; exit 1; }
-	$(MAKE) masks-before
-	rm -rf $(PNR_WORK) $(FINAL_DIR)
-	mkdir -p $(ECO_RESULTS) $(FINAL_DIR)
-	cp $(RELEASE_RESULTS)/6_1_fill.sdc $(ECO_RESULTS)/6_1_fill.sdc
-	CHANGE_IN=$(CURDIR)/$(RELEASE_RESULTS)/6_final.odb CHANGE_OUT=$(CURDIR)/$(ECO_RESULTS)/6_1_fill.odb \
-	CHANGE_SDC=$(CURDIR)/$(FUNC_SDC) CHANGE_RC=$(FLOW_HOME)/platforms/ihp-sg13g2/setRC.tcl \
-	CHANGE_REPORT=$(CURDIR)/$(BUILD)/change.txt \
-	CHANGE_SLOW_LIBS="$(CELL_SLOW_LIB) $(MACRO_SLOW_LIBS)" CHANGE_FAST_LIBS="$(CELL_FAST_LIB) $(MACRO_FAST_LIBS)" \
-	  $(TIME) $(call run_router,flow/change.tcl,$(ECO_RESULTS)/change.log)
-	$(TIME) $(PNR_MAKE) FLOW_VARIANT=eco do-6_report
-	$(CHANGE_VICTIMS) --out $(BUILD)/victims.txt | tee -a $(BUILD)/change.txt
-	if [ -s $(BUILD)/victims.txt ]; then \
-	  mv $(ECO_RESULTS)/6_1_fill.odb $(ECO_RESULTS)/6_1_change.odb && \
-	  CHANGE_IN=$(CURDIR)/$(ECO_RESULTS)/6_1_change.odb CHANGE_OUT=$(CURDIR)/$(ECO_RESULTS)/6_1_fill.odb \
-	  CHANGE_NETS=$(CURDIR)/$(BUILD)/victims.txt $(call run_router,flow/change_reroute.tcl,$(ECO_RESULTS)/reroute.log) && \
-	  grep 'FLW-0978' $(ECO_RESULTS)/reroute.log | tee -a $(BUILD)/change.txt && \
-	  $(PNR_MAKE) FLOW_VARIANT=eco do-6_report && \
-	  $(CHANGE_VICTIMS) --out $(BUILD)/victims_after.txt | tee -a $(BUILD)/change.txt; fi
-	$(TIME) $(PNR_MAKE) FLOW_VARIANT=eco do-gds
-	cp $(ECO_RESULTS)/6_1_fill.sdc $(ECO_RESULTS)/6_final.sdc
-	cp $(ECO_RESULTS)/6_final.def $(FINAL_DIR)/$(TOP).def
-	cp $(ECO_RESULTS)/6_final.spef $(FINAL_DIR)/$(TOP).spef
-	cp $(ECO_RESULTS)/6_final.gds $(FINAL_DIR)/$(TOP).gds
-	$(PYTHON_EXE) scripts/change_picture.py $(BUILD)/change.txt $(FINAL_DIR)/$(TOP).def $(BUILD)/change.png $(CHECK_LEFS)
-	$(MAKE) masks-after
-
-# the change's floorplan check on its final layout: outline, macros and pins, held to release 1.1's
-.PHONY: check-change
-check-change:
-	CHECK_DEF=$(FINAL_DIR)/$(TOP).def CHECK_PINS=$(PINS_CONTRACT) CHECK_FINAL=1 $(CHECK_RUN)
-
-# the change's sign-off and the project's checks on the changed layout
-CHANGE_CHECKS = check-change clock-check reset-check reset-check-final scan-check idle-ratio equiv kit-timing masks-bad
-ifeq ($(VARIANT),narrow)
-CHANGE_CHECKS += narrow-check equiv-base
-endif
-change-revision: change
-	status=0; signoff run $(SIGNOFF_CONFIG) -j $(THREADS) $(SIGNOFF_ARGS) --out $(SIGNOFF_OUT)/whole || status=1; \
-	  $(MAKE) -k $(CHANGE_CHECKS) || status=1; exit $$status
-
-# layer digests of release 1.1: the layout that release 1.2 starts from must equal them, and release 1.2
-# may differ from them on the metal and via masks alone
-MASKS = $(PYTHON_EXE) scripts/gds_layers.py
-MASKS_DIGEST := eco/rxbb_$(VARIANT)_1.1.layers
-MASKS_METAL := Metal1 Metal2 Metal3 Metal4 Metal5 Via1 Via2 Via3 Via4
-MASKS_BAD := $(VERIF)/masks_bad
-
-.PHONY: masks-before masks-after masks-bad
-masks-before:
-	test -n "$(RELEASE_GDS)" || { echo "$@: FAIL: RELEASE_GDS is not set"; exit 1; }
-	$(MASKS) compare $(MASKS_DIGEST) $(RELEASE_GDS)
-
-masks-after:
-	mkdir -p $(BUILD)
-	$(MASKS) compare $(MASKS_DIGEST) $(FINAL_DIR)/$(TOP).gds --allow $(MASKS_METAL) --masks $(BUILD)/masks.txt
-
-# each edited copy of the release's gds must fail with the message, without the allowed masks and with them
-define masks_case
-	$(PYTHON_EXE) tests/cases/gds_moved.py $(1) $(RELEASE_GDS) $(MASKS_BAD)/$(1).gds
-	$(call expect_fail,$(MASKS) compare $(MASKS_DIGEST) $(MASKS_BAD)/$(1).gds,masks-$(1),$(2))
-	$(call expect_fail,$(MASKS) compare $(MASKS_DIGEST) $(MASKS_BAD)/$(1).gds --allow $(MASKS_METAL),masks-$(1)-allowed,$(3))
-	rm -f $(MASKS_BAD)/$(1).gds
-endef
-
-# the digest must not see a rewrite in another order, and a moved Metal2 shape passes with the allowed masks
-# only, listed as the one mask to remake
-masks-bad:
-	test -n "$(RELEASE_GDS)" || { echo "$@: FAIL: RELEASE_GDS is not set"; exit 1; }
-	rm -rf $(MASKS_BAD)
-	mkdir -p $(MASKS_BAD)
-	$(call masks_case,activ,changed 1/0 Activ.drawing,FAIL: 1/0 Activ.drawing differs and is not an allowed layer)
-	$(call masks_case,instance,changed 5/0 GatPoly.drawing,FAIL: 5/0 GatPoly.drawing differs and is not an allowed layer)
-	$(call masks_case,notop,FAIL: .*notop.gds has no cell rxbb,FAIL: .*notop.gds has no cell rxbb)
-	$(PYTHON_EXE) tests/cases/gds_moved.py metal2 $(RELEASE_GDS) $(MASKS_BAD)/metal2.gds
-	$(call expect_fail,$(MASKS) compare $(MASKS_DIGEST) $(MASKS_BAD)/metal2.gds,masks-metal2,changed 10/0 Metal2.drawing)
-	$(MASKS) compare $(MASKS_DIGEST) $(MASKS_BAD)/metal2.gds --allow $(MASKS_METAL) --masks $(MASKS_BAD)/metal2_masks.txt
-	test "$$(cat $(MASKS_BAD)/metal2_masks.txt)" = Metal2 || { echo "masks-metal2-allowed: Metal2 is not the one mask listed"; exit 1; }
-	rm -f $(MASKS_BAD)/metal2.gds
-	$(PYTHON_EXE) tests/cases/gds_moved.py reordered $(RELEASE_GDS) $(MASKS_BAD)/reordered.gds
-	$(MASKS) compare $(MASKS_DIGEST) $(MASKS_BAD)/reordered.gds
-	rm -f $(MASKS_BAD)/reordered.gds
-	sed -f tests/cases/layers_garbled.sed $(MASKS_DIGEST) > $(MASKS_BAD)/garbled.layers
-	if cmp -s $(MASKS_DIGEST) $(MASKS_BAD)/garbled.layers; then echo "masks-garbled: tests/cases/layers_garbled.sed changed nothing"; exit 1; fi
-	$(call expect_fail,$(MASKS) compare $(MASKS_BAD)/garbled.layers $(RELEASE_GDS),masks-garbled,FAIL: .*garbled.layers line [0-9]* not understood)
-	: > $(MASKS_BAD)/empty.layers
-	$(call expect_fail,$(MASKS) compare $(MASKS_BAD)/empty.layers $(RELEASE_GDS),masks-empty,FAIL: .*empty.layers holds no layer)
-	$(call expect_fail,$(MASKS) compare $(MASKS_DIGEST) $(MASKS_BAD)/missing.gds,masks-missing,FAIL: cannot read .*missing.gds)
-	echo "masks-bad: every bad input failed, the reordered copy passed"
 
 # release 1.1's pins of each revision, which every later layout keeps
 PINS_CONTRACT := eco/rxbb_$(VARIANT)_1.1_pins.csv

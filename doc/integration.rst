@@ -137,8 +137,8 @@ the other groups kept release 1.0's coordinates. From release 1.1 on the pins
 are a fixed contract: release 1.1's pin list of each revision is committed
 (``eco/rxbb_base_1.1_pins.csv``, ``eco/rxbb_narrow_1.1_pins.csv``), and the
 floorplan check fails any later layout of that revision whose pins differ in
-edge, layer or centre (``make check``, and ``make CHANGE=1 check-change`` for
-release 1.2). Release 1.2 keeps every pin of release 1.1.
+edge, layer or centre (``make check``). Release 1.2 keeps every pin of
+release 1.1.
 The north group lies between 0.55 and 0.85 of the base's die width and the
 south groups between 0.3 and 0.7, as the specification requires, and no
 north or south pin lies in the east tenth, so the narrow revision keeps them
@@ -300,15 +300,15 @@ Windows). The ports, pins, outline, supply straps and every cell keep their
 release 1.1 places. Each revision's change uses 31 of its spare cells: six
 flops, six each of the ``mux2``, ``and2`` and ``inv_0`` gates, and seven
 buffers, and adds six flops to one scan chain. The hand-off of release 1.2 is
-written from the changed layouts into ``build/base/change/handoff`` and
-``build/narrow/change/handoff`` (``make CHANGE=1 handoff``), with the same
-files as below. Its timing models and stand-alone constraints replace release
+written from the changed layouts by ``make CHANGE=1 handoff`` on commit
+4c4fd1a, with the same files as below. Its timing models and stand-alone constraints replace release
 1.1's, because the change moves clock sinks and adds paths.
 
 The masks of release 1.1 stay valid for every layer below Metal1. Each
 revision's release 1.2 GDS differs from its release 1.1 GDS on the layers
 below, which are the masks to be remade, and on no other
-(``make CHANGE=1 masks-after`` against the committed digests of release 1.1):
+(``make CHANGE=1 masks-after`` on commit 4c4fd1a, against the digests of
+release 1.1 committed there):
 
 ==========  =========================================================
 Revision    Masks to be remade

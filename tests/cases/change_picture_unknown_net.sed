@@ -1,1 +1,0 @@
-s/^  change_gain_0 /  change_gain_missing_0 /
