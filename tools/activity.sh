@@ -60,8 +60,7 @@ WRAPPER
 
 gcc -O2 -o $out/vcd_counts scripts/vcd_counts.c
 # the bench and model, or their patched copies for a later release
-bench_dir=${BENCH_DIR:-.}
-bench="$CELL_MODELS $SRAM_MODELS $netlist $bench_dir/model/rxbb_model.sv $bench_dir/tb/rxbb_tb.sv $out/rxbb_power_tb.sv --top rxbb_power_tb"
+bench="$CELL_MODELS $SRAM_MODELS $netlist model/rxbb_model.sv tb/rxbb_tb.sv $out/rxbb_power_tb.sv --top rxbb_power_tb"
 
 for run in idle workload; do
   # whole run on the netlist, which must pass, for its window

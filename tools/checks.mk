@@ -3,7 +3,6 @@ VERIF_TIME = /usr/bin/time -f '$@ %e s %M kB' -a -o $(VERIF)/runtime.log
 IDLE_LIMIT ?= 15
 CHECK_RESULTS ?= $(RESULTS)
 IDLE_DB ?= $(CHECK_RESULTS)/3_place.odb
-BENCH_DIR ?= .
 
 .PHONY: reset-check reset-check-final scan-check idle-ratio verif-checks reset-check-bad scan-check-bad idle-ratio-bad verif-checks-bad
 verif-checks: reset-check reset-check-final scan-check idle-ratio
@@ -86,7 +85,7 @@ POWER := $(VERIF)/power
 idle-ratio:
 	$(call require_newer,$(IDLE_DB),$(NETLIST))
 	mkdir -p $(VERIF)
-	$(VERIF_TIME) env ROUTER=$(ROUTER) BENCH_DIR=$(BENCH_DIR) tools/activity.sh $(CHECK_RESULTS)
+	$(VERIF_TIME) env ROUTER=$(ROUTER) tools/activity.sh $(CHECK_RESULTS)
 	$(VERIF_TIME) env ROUTER=$(ROUTER) tools/idle_power.sh $(IDLE_LIMIT) $(POWER)/idle.saif $(POWER)/workload.saif
 
 idle-ratio-bad:
