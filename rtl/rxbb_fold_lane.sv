@@ -30,8 +30,9 @@ module rxbb_fold_lane (
   logic        wait_set;
   logic [7:0]  wait_row;
   logic        transport_valid;
-  logic        transport_first;
   logic        transport_set;
+  logic [3:0]  transport_first_byte;
+  logic [3:0]  transport_set_byte;
   logic [7:0]  transport_row;
   logic [23:0] transport_data;
   logic [31:0] macro_data_set0;
@@ -78,8 +79,9 @@ module rxbb_fold_lane (
       wait_set <= 1'b0;
       wait_row <= 8'd0;
       transport_valid <= 1'b0;
-      transport_first <= 1'b0;
       transport_set <= 1'b0;
+      transport_first_byte <= 4'd0;
+      transport_set_byte <= 4'd0;
       transport_row <= 8'd0;
     end else begin
       request_valid <= lane_valid;
@@ -91,8 +93,9 @@ module rxbb_fold_lane (
       wait_set <= request_set;
       wait_row <= request_row;
       transport_valid <= wait_valid;
-      transport_first <= wait_first;
       transport_set <= wait_set;
+      transport_first_byte <= {4{wait_first}};
+      transport_set_byte <= {4{wait_set}};
       transport_row <= wait_row;
     end
   end
@@ -108,8 +111,13 @@ module rxbb_fold_lane (
     capture_set1 <= macro_data_set1;
   end
 
-  // add, the first symbol replaces the stored word
-  assign previous = transport_first ? 32'd0 : (transport_set ? capture_set1 : capture_set0);
+  // add, the first symbol replaces the stored word. each byte has its own copy of the selects, because
+  // one register cannot drive 32 multiplexers spread along the macros' pin edge within the cycle
+  for (genvar index = 0; index < 4; index++) begin : g_byte
+    assign previous[8*index +: 8] = transport_first_byte[index] ? 8'd0
+                                  : (transport_set_byte[index] ? capture_set1[8*index +: 8] : capture_set0[8*index +: 8]);
+  end
+
   assign sum_i = previous[15:0] + {{4{transport_data[11]}}, transport_data[11:0]};
   assign sum_q = previous[31:16] + {{4{transport_data[23]}}, transport_data[23:12]};
 
