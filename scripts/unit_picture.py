@@ -21,6 +21,7 @@ UNITS = [
     ("NB receiver, scheduler", ("u_nb_rx", "u_sched"), "#e6b800"),
     ("results", ("u_results",), "#8c564b"),
     ("APB slave", ("u_apb",), "#e377c2"),
+    ("memory self-test, collars", ("u_mbist",), "#ff00ff"),
     ("spare cells", ("spare",), "#000000"),
 ]
 OTHER_LABEL = "buffers, clock tree, other"
@@ -30,7 +31,7 @@ MACRO_FRAME = "#707070"
 PIN_COLOUR = "#000000"
 
 # these instances are units of their own but too small to show
-SMALL_UNITS = ("u_reset", "u_gate_front")
+SMALL_UNITS = ("u_reset", "u_gate_front", "u_gate_mbist")
 
 SKIPPED_CELL = re.compile(r"^sg13g2_(fill|decap)_|tap")
 SYNTHESIS_NAME = re.compile(r"^_\d+_$")
@@ -106,7 +107,12 @@ def unescape(name):
 def unit_of(name):
     if name.startswith("spare_"):
         return "spare"
-    for part in re.split(r"[./]", unescape(name)):
+    parts = re.split(r"[./]", unescape(name))
+
+    # a collar sits inside the unit of its macro but is drawn with the controller
+    if any(part.startswith("u_collar") or part == "u_mbist" for part in parts):
+        return "u_mbist"
+    for part in parts:
         if part.startswith("u_"):
             return part
         if not part.startswith("g_"):
