@@ -179,5 +179,173 @@ foreach gate [$block getInsts] {
 }
 utl::info FLW 945 "$enables enable registers beside their gates"
 
+# port registers at their pins: the first register after each input and the last before each output that a
+# port budget times, traced through repeaters and the one gate that synthesis puts in front of a D for a
+# synchronous reset or load enable. the placer pulled them to their logic, up to 2,816 um from the pin
+proc repeater {inst} {
+  return [regexp {^sg13g2_(buf_|inv_|dlygate)} [[$inst getMaster] getName]]
+}
+proc register {inst} {
+  return [string match sg13g2_sdfrbpq_* [[$inst getMaster] getName]]
+}
+proc output_nets {inst} {
+  set nets {}
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+      lappend nets [$iterm getNet]
+    }
+  }
+  return $nets
+}
+proc d_loads {net} {
+  set registers {}
+  set gates {}
+  set todo [list $net]
+  while {[llength $todo]} {
+    set todo [lassign $todo net]
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} continue
+      set inst [$iterm getInst]
+      if {[register $inst]} {
+        if {[[$iterm getMTerm] getName] eq "D"} {
+          lappend registers $inst
+        }
+      } elseif {[repeater $inst]} {
+        lappend todo {*}[output_nets $inst]
+      } else {
+        lappend gates $inst
+      }
+    }
+  }
+  return [list $registers $gates]
+}
+proc port_registers {bterm} {
+  set net [$bterm getNet]
+  if {[$bterm getIoType] eq "INPUT"} {
+    lassign [d_loads $net] registers gates
+    foreach gate [lsort -unique $gates] {
+      foreach out [output_nets $gate] {
+        lappend registers {*}[lindex [d_loads $out] 0]
+      }
+    }
+    return [lsort -unique $registers]
+  }
+  while {1} {
+    set driver [driver_of $net]
+    if {$driver eq "NULL"} {
+      return {}
+    }
+    set inst [$driver getInst]
+    if {[register $inst]} {
+      return [list $inst]
+    }
+    if {![repeater $inst]} {
+      return {}
+    }
+    set net [[$inst findITerm A] getNet]
+  }
+}
+
+# hard blockages, the macros' halos among them
+set ::hard_blockages {}
+foreach blockage [$block getBlockages] {
+  if {![$blockage isSoft]} {
+    set box [$blockage getBBox]
+    lappend ::hard_blockages [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+  }
+}
+proc clear_of_blockages {x y width height} {
+  foreach box $::hard_blockages {
+    lassign $box x0 y0 x1 y1
+    if {$x < $x1 && $x0 < $x + $width && $y < $y1 && $y0 < $y + $height} {
+      return 0
+    }
+  }
+  return 1
+}
+
+# the free spot nearest a point, by rows outward from it
+set ::rows_at [dict create]
+foreach row [$block getRows] {
+  dict lappend ::rows_at [[$row getBBox] yMin] $row
+}
+proc nearest_spot {target_x target_y width} {
+  set site [ord::microns_to_dbu 0.48]
+  set reach [ord::microns_to_dbu 300]
+  set best {}
+  set candidates {}
+  dict for {y rows} $::rows_at {
+    if {abs($y - $target_y) <= $reach} {
+      lappend candidates [list [expr {abs($y - $target_y)}] $y $rows]
+    }
+  }
+  foreach entry [lsort -integer -index 0 $candidates] {
+    lassign $entry dy y rows
+    if {[llength $best] && $dy >= [lindex $best 0]} break
+    foreach row $rows {
+      set box [$row getBBox]
+      set x0 [$box xMin]
+      set start [expr {$x0 + round(double(min(max($target_x, $x0), [$box xMax] - $width) - $x0) / $site) * $site}]
+      set offset [expr {abs($start - $target_x)}]
+      for {set step 0} {$step * $site <= $reach} {incr step} {
+        if {[llength $best] && $dy + max(0, $step * $site - $offset) >= [lindex $best 0]} break
+        foreach x [list [expr {$start - $step * $site}] [expr {$start + $step * $site}]] {
+          set cost [expr {$dy + abs($x - $target_x)}]
+          if {([llength $best] == 0 || $cost < [lindex $best 0]) && [fits $row $x $width] &&
+              [clear_of_blockages $x $y $width [$box dy]]} {
+            set best [list $cost $row $x]
+          }
+        }
+      }
+    }
+  }
+  return [lrange $best 1 2]
+}
+
+# each register beside the mean of its pins, in order along the edge
+set port_pattern {^(adc_|fe_|nb_|apb_|irq$)}
+set pins_of [dict create]
+foreach bterm [$block getBTerms] {
+  if {![regexp $port_pattern [$bterm getName]] || [$bterm getName] eq "apb_clk" || [$bterm getNet] eq "NULL"} continue
+  set box [[lindex [$bterm getBPins] 0] getBBox]
+  set pin [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+  foreach inst [port_registers $bterm] {
+    dict lappend pins_of $inst $pin
+  }
+}
+set core [$block getCoreArea]
+set targets {}
+dict for {inst pins} $pins_of {
+  if {[$inst getPlacementStatus] in {FIRM LOCKED}} continue
+  set x 0
+  set y 0
+  foreach pin $pins {
+    incr x [lindex $pin 0]
+    incr y [lindex $pin 1]
+  }
+  set x [expr {min(max($x / [llength $pins], [$core xMin]), [$core xMax])}]
+  set y [expr {min(max($y / [llength $pins], [$core yMin]), [$core yMax])}]
+  lappend targets [list [expr {$x + $y}] $inst $x $y]
+}
+set worst 0
+set ::port_anchored {}
+foreach entry [lsort -integer -index 0 $targets] {
+  lassign $entry key inst x y
+  lappend ::port_anchored $inst
+  set width [[$inst getMaster] getWidth]
+  set spot [nearest_spot [expr {$x - $width / 2}] [expr {$y - [ord::microns_to_dbu 1.89]}] $width]
+  if {![llength $spot]} {
+    utl::error FLW 946 "no room for [$inst getName] within 300 um of its pin"
+  }
+  claim $inst {*}$spot
+  set box [$inst getBBox]
+  set distance [expr {abs(([$box xMin] + [$box xMax]) / 2 - $x) + abs(([$box yMin] + [$box yMax]) / 2 - $y)}]
+  if {$distance > $worst} {
+    set worst $distance
+    set farthest [$inst getName]
+  }
+}
+utl::info FLW 947 "[llength $targets] port registers placed at their pins, farthest [ord::dbu_to_microns $worst] um ($farthest)"
+
 # spare groups around the fixed cells
 source [file join [file dirname [info script]] spares.tcl]

@@ -272,5 +272,51 @@ for {set y [expr {[$core yMin] + $pitch / 2}]} {$y < [$core yMax]} {incr y $pitc
     incr dropped
   }
 }
+set grid_groups [expr {$::spare_group_count - $channel_groups}]
+
+# rows of groups along the core side of each edge's block of port registers, for late fixes at the ports
+set port_pitch [ord::microns_to_dbu 80]
+set die [$block getDieArea]
+set blocks [dict create]
+foreach inst [expr {[info exists ::port_anchored] ? $::port_anchored : {}}] {
+  set box [$inst getBBox]
+  set edges [list [list west [expr {[$box xMin] - [$die xMin]}]] [list east [expr {[$die xMax] - [$box xMax]}]] \
+    [list south [expr {[$box yMin] - [$die yMin]}]] [list north [expr {[$die yMax] - [$box yMax]}]]]
+  set edge [lindex [lsort -integer -index 1 $edges] 0 0]
+  if {[dict exists $blocks $edge]} {
+    lassign [dict get $blocks $edge] x0 y0 x1 y1
+    dict set blocks $edge [list [expr {min($x0, [$box xMin])}] [expr {min($y0, [$box yMin])}] \
+      [expr {max($x1, [$box xMax])}] [expr {max($y1, [$box yMax])}]]
+  } else {
+    dict set blocks $edge [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+  }
+}
+dict for {edge box} $blocks {
+  lassign $box x0 y0 x1 y1
+  set along [expr {$edge in {west east} ? [list $y0 $y1] : [list $x0 $x1]}]
+  set count [expr {max(1, int(ceil(double([lindex $along 1] - [lindex $along 0]) / $port_pitch)))}]
+  set step [expr {double([lindex $along 1] - [lindex $along 0]) / $count}]
+  for {set index 0} {$index < $count} {incr index} {
+    set position [expr {round([lindex $along 0] + ($index + 0.5) * $step)}]
+    switch $edge {
+      west {set target [list [expr {$x1 + $spare_group_width / 2}] [expr {$position - $spare_row_height}]]}
+      east {set target [list [expr {$x0 - $spare_group_width / 2}] [expr {$position - $spare_row_height}]]}
+      north {set target [list $position [expr {$y0 - 2 * $spare_row_height}]]}
+      south {set target [list $position $y1]}
+    }
+    set spot {}
+    foreach reach {40 80 160} {
+      set spot [find_spot {*}$target [ord::microns_to_dbu $reach]]
+      if {[llength $spot]} break
+    }
+    if {![llength $spot]} {
+      utl::error FLW 975 "no room for a spare group beside the $edge port registers"
+    }
+    add_group {*}$spot
+  }
+}
+set port_groups [expr {$::spare_group_count - $channel_groups - $grid_groups}]
+
 global_connect
-utl::info FLW 973 "$::spare_group_count spare groups, $channel_groups in the macro channels, [expr {$::spare_group_count - $channel_groups}] on the 180 um grid ($dropped points dropped)"
+utl::info FLW 976 "$port_groups spare groups beside the port registers of [join [dict keys $blocks] {, }]"
+utl::info FLW 973 "$::spare_group_count spare groups, $channel_groups in the macro channels, $grid_groups on the 180 um grid ($dropped points dropped)"
