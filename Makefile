@@ -126,7 +126,7 @@ $(PLACED_DEF): $(RESULTS)/3_place.odb
 $(RESULTS)/4_cts.odb: $(RESULTS)/3_place.odb flow/cts_pre.tcl flow/cts.tcl flow/macro_clocks.tcl
 	$(TIME) $(PNR_MAKE) do-cts
 
-$(RESULTS)/5_route.odb: $(RESULTS)/4_cts.odb
+$(RESULTS)/5_route.odb: $(RESULTS)/4_cts.odb flow/long_nets.tcl
 	$(TIME) $(PNR_MAKE) do-route
 
 $(RESULTS)/6_final.odb: $(RESULTS)/5_route.odb

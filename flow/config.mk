@@ -120,4 +120,5 @@ endif
 export MIN_ROUTING_LAYER = Metal2
 export MAX_ROUTING_LAYER = Metal5
 export FASTROUTE_TCL = $(FLOW_DIR)fastroute.tcl
+export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)long_nets.tcl
 export FILL_CELLS = sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1
