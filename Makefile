@@ -117,7 +117,8 @@ $(RESULTS)/2_floorplan.odb: $(BASE_RESULTS)/3_2_place_iop.odb $(BASE_RESULTS)/sp
 	  $(TIME) $(call run_router,flow/narrow.tcl,$(PNR_WORK)/logs/ihp-sg13g2/$(TOP)/base/2_narrow.log)
 endif
 
-$(RESULTS)/3_place.odb: $(RESULTS)/2_floorplan.odb flow/anchors.tcl flow/spares.tcl flow/spare_clocks.tcl flow/scan_stitch.tcl
+$(RESULTS)/3_place.odb: $(RESULTS)/2_floorplan.odb flow/anchors.tcl flow/spares.tcl flow/spare_clocks.tcl flow/scan_stitch.tcl \
+	  flow/long_nets.tcl
 	$(TIME) $(PNR_MAKE) do-place
 
 $(PLACED_DEF): $(RESULTS)/3_place.odb

@@ -93,6 +93,7 @@ endif
 # spare flops take their neighbours' clock once the cells are placed
 export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)spare_clocks.tcl
 export PLACE_DENSITY_LB_ADDON = 0.2
+export PRE_RESIZE_TCL = $(FLOW_DIR)long_nets.tcl
 export CAP_MARGIN = 10
 export SLEW_MARGIN = 10
 

@@ -1,7 +1,7 @@
-# weak gates that drive a far load get a buffer beside them before global routing. the estimates hold such
-# a net inside the slew limit, so repair leaves it, but the reroute after hold repair can double its wire
-# through the crowded lane channels: in release 1.2 a fold read net behind an sg13g2_o21ai_1 went from
-# 116 fF at the first global route to 254 fF and missed setup by 0.96 ns
+# weak drivers of a far load get a buffer beside them, after global placement and again before global
+# routing. the estimates hold such a net inside the slew limit, so repair leaves it, but the reroute after
+# hold repair can double its wire through the crowded lane channels: in release 1.2 a fold read net behind
+# an sg13g2_o21ai_1 went from 116 fF at the first global route to 254 fF and missed setup by 0.96 ns
 set block [ord::get_db_block]
 set reach [ord::microns_to_dbu 250]
 set slew_limit 0.5
@@ -14,7 +14,7 @@ proc pin_centre {iterm} {
   return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
 }
 
-# signal nets of drive 1 and 2 logic and inverters with a load beyond the reach and a slow edge
+# signal nets of drive 1 and 2 logic, inverters and registers with a load beyond the reach and a slow edge
 set far_nets {}
 foreach net [$block getNets] {
   if {[$net getSigType] ne "SIGNAL" || [$net isDoNotTouch] || [llength [$net getBTerms]]} continue
@@ -27,7 +27,7 @@ foreach net [$block getNets] {
   if {$driver eq "NULL"} continue
   set inst [$driver getInst]
   set master [[$inst getMaster] getName]
-  if {![regexp {_[12]$} $master] || [regexp {^sg13g2_(buf|dlygate|sdf|dfr|slgcp|lgcp|tie)} $master]} continue
+  if {![regexp {_[12]$} $master] || [regexp {^sg13g2_(buf|dlygate|slgcp|lgcp|tie)} $master]} continue
   if {[$inst isDoNotTouch] || [string match spare_* [$inst getName]]} continue
   lassign [pin_centre $driver] x y
   set far 0
@@ -47,4 +47,4 @@ foreach entry $far_nets {
     -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]]
 }
 detailed_placement
-utl::info FLW 985 "[llength $far_nets] nets of weak gates with a load beyond [ord::dbu_to_microns $reach] um and a slew over $slew_limit ns buffered at the driver"
+utl::info FLW 985 "[llength $far_nets] nets of weak drivers with a load beyond [ord::dbu_to_microns $reach] um and a slew over $slew_limit ns buffered at the driver"
