@@ -482,7 +482,8 @@ revision (integration notes), and the narrow revision is held to within 0.10
 ns of the base's figure. No check enforces it: runs 09 and 10 differed by
 0.086 ns, and runs 12 and 13 differ by 0.187 ns, which is open. Inside the block, the ADC inputs have 6.01 - 2.4 - 0.18 = 3.43 ns,
 the NB inputs 3.13 ns, the front-end outputs 2.83 ns and ``nb_ready`` 3.13 ns,
-which a register at the edge meets. The APB ports have 14 ns each way of a
+which a register at the edge meets (section Floorplan, Pins and port
+registers). The APB ports have 14 ns each way of a
 31.25 ns cycle. The APB read data is registered at the setup edge, because the
 path from an input to an output would otherwise have only 3 ns.
 
@@ -508,6 +509,19 @@ derotators, and one transport register per lane sits at the lane channel.
 Window commands cross the die through registers about every 1.5 mm. A copy of a
 control register near its loads is used wherever a net would otherwise span the
 die.
+
+Weak drivers of long nets. Global route estimates a net of a drive 1 or 2
+gate across a few hundred microns inside the slew limit, so repair leaves it,
+but the reroute after hold repair can lead it round the crowded lane channels
+and double its wire. Release 1.2's fold read nets were of this kind: an
+``sg13g2_o21ai_1`` into a replica register carried 116 fF at the first global
+route and 254 fF after the reroute, and the routed layout missed setup by
+0.918 ns before the ECO. After global placement, and again before global
+routing, every signal net whose driver is a logic gate, inverter or register
+of drive 1 or 2, with a load more than 250 um (Manhattan) from the driver and
+a slew over 0.5 ns in the placement estimate, gets an ``sg13g2_buf_4`` beside
+the driver, which repair sizes later. The routed layout must meet setup
+within 0.10 ns before the ECO.
 
 Placed timing at the slow corner, with scan flops, clock gates, OCV and
 uncertainty in, must be within 5% of the period (WNS of -0.30 ns or better)
@@ -571,6 +585,41 @@ south          ``clk`` at the centre; ``rst_n``, ``test_mode``, ``scan_en``,
 Macros keep a halo of 20 to 40 um. The clock root is near the die centre, fed
 by a trunk from the south pin.
 
+Pins and port registers
+~~~~~~~~~~~~~~~~~~~~~~~
+
+Release 1.1's pin lists of the two revisions are contracts. Every signal pin
+is placed at its listed edge, layer and centre before placement, with a shape
+0.72 um deep and 0.20 um wide, and fixed. The floorplan check holds every pin
+to the list of its revision.
+
+The registers that the port budgets time are fixed beside their pins before
+global placement, so that the budgets of section Timing budgets hold
+whatever the placer does with the logic behind them. A port register is the
+first register after a budgeted input or the last before an output, found
+through buffers, inverters and delay cells and through the one gate that
+synthesis puts in front of a register's D for its synchronous reset or load
+enable. Each takes the free site nearest the mean of its pins, in the order of
+the pins along the edge, outside the macros' halos.
+
+=====  ==================================================
+Group  Ports
+=====  ==================================================
+adc    ``adc_i``, ``adc_q``, ``adc_valid``
+fe     ``fe_rx_en``, ``fe_gain``
+nb     ``nb_valid``, ``nb_data``, ``nb_ready``
+apb    ``apb_*`` except ``apb_clk``
+irq    ``irq``
+=====  ==================================================
+
+Every port register must lie within 200 um (Manhattan, pin centre to cell
+centre) of each pin that reaches it, and within 120 um of the centre of a
+spare group, in both revisions. On the current netlist that is 220 registers.
+``apb_sel`` and ``apb_enable`` reach their registers only through more logic
+and are left to placement, and the 30 APB input bits that the design does not
+read (``apb_addr[1:0]``, ``apb_prot``, ``apb_strb[3:2]``, ``apb_wdata[31:9]``)
+have none.
+
 Outline for freeze
 ~~~~~~~~~~~~~~~~~~
 
@@ -622,9 +671,10 @@ TopMetal1 straps            38 a net, at the base's x
 ==========================  ===================================================
 
 Since the east strip of the base holds no macro and no north or south pin,
-only the 66 east pins move, by 319.68 um, at their y. The revision is an eco
+only the 66 east pins move, by 319.68 um, at their y, as the narrow
+revision's pin list has them. The revision is an eco
 stage (``flow/narrow.tcl``): it starts from the base's database after scan
-stitching and pin placement, before any repair, because the base's repair
+stitching, before any repair, because the base's repair
 buffers were fitted to the base's placement, and it stores a setting of the
 router that holds every later repair to sizes and buffers, so that the
 logic stays the base's. Its repairs use wider margins than the base's (0.5 ns
@@ -659,14 +709,14 @@ or high. A group has four tie cells rather than two, because the Liberty's
 fanout limit of 8 binds tie cells too, and each drives six inputs. Outputs are
 open. The flops stay off the scan chains.
 
-The groups are placed after the macros and the capture registers' anchors and
-before global placement, at FIRM status, so that placement works round them
+The groups are placed after the macros, the capture registers and the port
+registers are fixed, and before global placement, at FIRM status, so that placement works round them
 and repair neither moves nor removes them. The gates and ties are also
 ``dont_touch``; the flops are not, because the tree builder stops on a
 ``dont_touch`` register. The standard-cell area, the core less the macros and
 their halos, is about 4.1 mm2, so a grid of 180 um gives 4.1 / 0.0324 = about
 127 points. Of the 198 grid points in the core, those on a macro, a halo, a
-blockage or a channel are dropped, and 118 groups stand on the grid. A spare
+blockage or a channel are dropped, and 117 groups stand on the grid. A spare
 outside a channel between two macros reaches the channel's middle only
 through a mouth, so each channel gets a row of groups on its centre line,
 between its two bands of capture registers: four in each of the six lane
@@ -674,8 +724,11 @@ channels, three in each of the two CIR channels, four in the context channel
 (whose soft blockage keeps other logic out but not fixed spares) and three in
 the corridor between the CIR store and the fold column's south-east macro,
 where both neighbouring grid points fall on halos. That is 37 channel groups
-and 155 in all, 2,325 cells of 0.0371 mm2, about 2% of the placed cells and
-0.6 point of utilization. No standard cell lies more than 200 um from the
+and 154 with the grid. Six more groups stand along the core side of the
+port registers' blocks (section Pins and port registers), two at each of the
+west, east and north edges, one for each 80 um of a block's length along its
+edge. In the narrow revision the east pair moves with the other groups of the
+ceded strip. That is 160 groups in all, 2,400 cells of about 0.038 mm2, about 2% of the placed cells and 0.6 point of utilization. No standard cell lies more than 200 um from the
 centre of a group, against the 127 um of an open grid, because the grid points
 on macros are missing.
 

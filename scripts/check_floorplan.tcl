@@ -523,7 +523,7 @@ foreach {group pattern} $port_groups {
     "$group port registers within [um $port_reach] um of their pins, farthest [um $distance] um ($register at $name, [dict get $port_count $group] registers)"
 }
 if {[llength $unregistered]} {
-  puts "      [llength $unregistered] ports reach no register through repeaters and one gate: [lrange [lsort -dictionary $unregistered] 0 7] ..."
+  puts "      [llength $unregistered] ports reach no register through repeaters and one gate: [lsort -dictionary $unregistered]"
 }
 
 # layers
