@@ -63,6 +63,14 @@ Run    Commit or state             Stage        WNS ns   TNS ns    Hold ns  Over
 15     4c4fd1a, narrow, 1.1        whole run    +0.230   0         +0.107   13,176 (0)      0    1,900,435  62.8%
 15     4c4fd1a, base, change       whole run    +0.306   0         +0.103   n/a             0    1,899,974  56.5%
 15     4c4fd1a, narrow, change     whole run    +0.231   0         +0.113   n/a             0    1,900,435  62.8%
+16     3271e7c, base, trial 1      placement    -0.312   -21.58    n/a      n/r             n/r  n/r        n/r
+16     3271e7c, base, trial 1      slack        -0.017   -0.017    +0.044   8,429 (0)       0    n/r        n/r
+16     9ab095b, base, trial 2      slack        +0.160   0         +0.058   8,393 (0)       0    n/r        n/r
+16     9ab095b, narrow, trial 2    slack        +0.319   0         +0.048   16,830 (0)      0    n/r        n/r
+16     c9e3bc6, base               placement    -0.241   -21.43    n/a      n/r             n/r  n/r        n/r
+16     c9e3bc6, base               slack        +0.327   0         +0.039   8,156 (0)       0    1,923,632  57%
+16     c9e3bc6, narrow             placement    -1.120   -101.51   n/a      n/r             n/r  n/r        n/r
+16     c9e3bc6, narrow             slack        +0.234   0         +0.069   19,117 (0)      0    1,966,060  64%
 =====  ==========================  ===========  =======  ========  =======  ==============  ===  =========  ====
 
 The rows of runs 02 to 04 ran on the working tree of this folder's flow
@@ -82,3 +90,10 @@ are the whole runs that wrote the changes' records, on the changed copies of
 run 14's databases; its other rows are ``make release`` on a clean checkout.
 A change in metal has no global route of its own, so its overflow is not
 given.
+
+Run 16's placement rows are the slow corner with the flow's Liberty, timed on
+the placed database in a session of their own; the flow's own report, over
+its four corners, reads -0.31 ns (base) and -1.20 ns (narrow) for commit
+c9e3bc6. Its slack rows are sign-off's ``slack`` check alone on the routed
+layout before any ECO, on working trees of the commits named for trials 1 and
+2. No ECO or whole sign-off run was made in run 16.
