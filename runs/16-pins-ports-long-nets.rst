@@ -1,5 +1,5 @@
 Run 16: pins from the contract, port registers at their pins, weak drivers of long nets
-======================================================================================
+=======================================================================================
 
 Release 2.0 lays both revisions out again from a new netlist. This run
 prepares the flow on the current netlist (81,103 cells, the RTL of release
