@@ -141,9 +141,13 @@ Open and unchecked
   tree closes it, as in every narrow run before (run 10 read -0.63 ns).
 * The narrow revision's overflow at the first global route rose from 13,176
   to 19,117 tracks, 11,239 of them in the gap between the fold columns against
-  5,682 in release 1.2. No edge lacked tracks and detailed routing was clean,
-  but the cause was not traced: the port registers, the extra buffers and the
-  new placement all change the region.
+  6,361 in release 1.2, and 2,894 against 971 in the corridor north of the CIR
+  store. No edge lacked tracks and detailed routing was clean. A trial of
+  commit c9e3bc6 with both buffering hooks emptied, stopped at global route,
+  read 17,465 tracks and +0.183 ns, so most of the rise comes with the new
+  placement around the fixed port registers and about 1,650 tracks with the
+  buffers after placement. Why the new placement crowds the gap was not
+  traced; the base's overflow fell from 13,669 to 8,156.
 * Trial 3's narrow revision reads 0.085 ns less setup before the ECO than
   trial 2, and its global route reads more overflow; the buffering after
   placement was kept for the base's placement target.
