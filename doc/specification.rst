@@ -483,9 +483,9 @@ ns of the base's figure. No check enforces it: runs 09 and 10 differed by
 0.086 ns, and runs 12 and 13 differ by 0.187 ns, which is open. Inside the block, the ADC inputs have 6.01 - 2.4 - 0.18 = 3.43 ns,
 the NB inputs 3.13 ns, the front-end outputs 2.83 ns and ``nb_ready`` 3.13 ns,
 which a register at the edge meets (section Floorplan, Pins and port
-registers). The APB ports have 14 ns each way of a
-31.25 ns cycle. The APB read data is registered at the setup edge, because the
-path from an input to an output would otherwise have only 3 ns.
+registers). The APB ports have 14 ns each way of a 31.25 ns cycle. The APB
+read data is registered at the setup edge, because the path from an input to
+an output would otherwise have only 3 ns.
 
 SRAM read path. Clock to A_DOUT is about 5.31 ns at the slow corner for a
 realistic clock slew and load, or 5.58 ns with the late derate. With 0.32 ns of
@@ -671,17 +671,16 @@ TopMetal1 straps            38 a net, at the base's x
 ==========================  ===================================================
 
 Since the east strip of the base holds no macro and no north or south pin,
-only the 66 east pins move, by 319.68 um, at their y, as the narrow
-revision's pin list has them. The revision is an eco
-stage (``flow/narrow.tcl``): it starts from the base's database after scan
-stitching, before any repair, because the base's repair
-buffers were fitted to the base's placement, and it stores a setting of the
-router that holds every later repair to sizes and buffers, so that the
-logic stays the base's. Its repairs use wider margins than the base's (0.5 ns
-of setup, 20% of slew and capacitance), because its denser routing departs
-further from the flow's estimate (run 10). The sign-off configuration
-``signoff/rxbb_narrow.toml`` keeps the base's limits and freezes the logic,
-the ports and the pin order against the base's final layout.
+only the 66 east pins move, by 319.68 um, at their y, as the narrow revision's
+pin list has them. The revision is an eco stage (``flow/narrow.tcl``): it
+starts from the base's database after scan stitching, before any repair,
+because the base's repair buffers were fitted to the base's placement, and it
+stores a setting of the router that holds every later repair to sizes and
+buffers, so that the logic stays the base's. Its repairs use wider margins
+than the base's (0.5 ns of setup, 20% of slew and capacitance), because its
+denser routing departs further from the flow's estimate (run 10). The sign-off
+configuration ``signoff/rxbb_narrow.toml`` keeps the base's limits and freezes
+the logic, the ports and the pin order against the base's final layout.
 
 Spare cells
 ~~~~~~~~~~~
@@ -710,27 +709,28 @@ fanout limit of 8 binds tie cells too, and each drives six inputs. Outputs are
 open. The flops stay off the scan chains.
 
 The groups are placed after the macros, the capture registers and the port
-registers are fixed, and before global placement, at FIRM status, so that placement works round them
-and repair neither moves nor removes them. The gates and ties are also
-``dont_touch``; the flops are not, because the tree builder stops on a
-``dont_touch`` register. The standard-cell area, the core less the macros and
-their halos, is about 4.1 mm2, so a grid of 180 um gives 4.1 / 0.0324 = about
-127 points. Of the 198 grid points in the core, those on a macro, a halo, a
-blockage or a channel are dropped, and 117 groups stand on the grid. A spare
-outside a channel between two macros reaches the channel's middle only
-through a mouth, so each channel gets a row of groups on its centre line,
-between its two bands of capture registers: four in each of the six lane
-channels, three in each of the two CIR channels, four in the context channel
-(whose soft blockage keeps other logic out but not fixed spares) and three in
-the corridor between the CIR store and the fold column's south-east macro,
-where both neighbouring grid points fall on halos. That is 37 channel groups
-and 154 with the grid. Six more groups stand along the core side of the
+registers are fixed, and before global placement, at FIRM status, so that
+placement works round them and repair neither moves nor removes them. The
+gates and ties are also ``dont_touch``; the flops are not, because the tree
+builder stops on a ``dont_touch`` register. The standard-cell area, the core
+less the macros and their halos, is about 4.1 mm2, so a grid of 180 um gives
+4.1 / 0.0324 = about 127 points. Of the 198 grid points in the core, those on
+a macro, a halo, a blockage or a channel are dropped, and 117 groups stand on
+the grid. A spare outside a channel between two macros reaches the channel's
+middle only through a mouth, so each channel gets a row of groups on its
+centre line, between its two bands of capture registers: four in each of the
+six lane channels, three in each of the two CIR channels, four in the context
+channel (whose soft blockage keeps other logic out but not fixed spares) and
+three in the corridor between the CIR store and the fold column's south-east
+macro, where both neighbouring grid points fall on halos. That is 37 channel
+groups and 154 with the grid. Six more groups stand along the core side of the
 port registers' blocks (section Pins and port registers), two at each of the
 west, east and north edges, one for each 80 um of a block's length along its
 edge. In the narrow revision the east pair moves with the other groups of the
-ceded strip. That is 160 groups in all, 2,400 cells of about 0.038 mm2, about 2% of the placed cells and 0.6 point of utilization. No standard cell lies more than 200 um from the
-centre of a group, against the 127 um of an open grid, because the grid points
-on macros are missing.
+ceded strip. That is 160 groups in all, 2,400 cells of about 0.038 mm2, about
+2% of the placed cells and 0.6 point of utilization. No standard cell lies
+more than 200 um from the centre of a group, against the 127 um of an open
+grid, because the grid points on macros are missing.
 
 After global placement and before the clock tree, each spare flop is connected
 to the clock net that most of its eight nearest registers share: its unit's
