@@ -151,8 +151,15 @@ Open and unchecked
 * Trial 3's narrow revision reads 0.085 ns less setup before the ECO than
   trial 2, and its global route reads more overflow; the buffering after
   placement was kept for the base's placement target.
-* No ECO, whole sign-off run or own check after the floorplan check was run on
-  these layouts, so hold after the ECO, the narrow revision's frozen checks
-  and the mean clock arrivals are unchecked.
+* ``make clock-check`` passed on both final layouts of trial 3, but the mean
+  ``clk`` arrival at the slow corner is 2.078 ns in the base and 2.697 ns in
+  the narrow revision, 0.619 ns apart against the specification's 0.10 ns
+  (0.187 ns in release 1.2). The narrow tree has 3,600 buffers and 2.75 to
+  2.93 ns of latency, against 3,231 and 2.18 to 2.38 ns in the base. The cause
+  was not traced.
+* No ECO, whole sign-off run or other own check was run on these layouts, so
+  hold after the ECO and the narrow revision's frozen checks are unchecked.
+  Of the own checks, ``make check``, ``check-pins-bad``, ``check-ports-bad``
+  and ``check-spares-bad`` (base) and ``narrow-check`` passed.
 * The memory self-test of release 2.0 is not in this netlist, so its 3,000 to
   5,000 cells may move every figure above.
