@@ -99,7 +99,8 @@ $(RESULTS)/2_floorplan.odb: $(BASE_RESULTS)/3_2_place_iop.odb $(BASE_RESULTS)/sp
 	  $(TIME) $(call run_router,flow/narrow.tcl,$(PNR_WORK)/logs/ihp-sg13g2/$(TOP)/base/2_narrow.log)
 endif
 
-$(RESULTS)/3_place.odb: $(RESULTS)/2_floorplan.odb flow/anchors.tcl flow/spares.tcl flow/spare_clocks.tcl flow/scan_stitch.tcl
+$(RESULTS)/3_place.odb: $(RESULTS)/2_floorplan.odb flow/anchors.tcl flow/spares.tcl flow/spare_clocks.tcl flow/scan_stitch.tcl \
+	  flow/long_nets.tcl
 	$(TIME) $(PNR_MAKE) do-place
 
 $(PLACED_DEF): $(RESULTS)/3_place.odb
@@ -108,7 +109,7 @@ $(PLACED_DEF): $(RESULTS)/3_place.odb
 $(RESULTS)/4_cts.odb: $(RESULTS)/3_place.odb flow/cts_pre.tcl flow/cts.tcl flow/macro_clocks.tcl
 	$(TIME) $(PNR_MAKE) do-cts
 
-$(RESULTS)/5_route.odb: $(RESULTS)/4_cts.odb
+$(RESULTS)/5_route.odb: $(RESULTS)/4_cts.odb flow/long_nets.tcl
 	$(TIME) $(PNR_MAKE) do-route
 
 $(RESULTS)/6_final.odb: $(RESULTS)/5_route.odb

@@ -93,6 +93,7 @@ endif
 # spare flops take their neighbours' clock once the cells are placed
 export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)spare_clocks.tcl
 export PLACE_DENSITY_LB_ADDON = 0.2
+export PRE_RESIZE_TCL = $(FLOW_DIR)long_nets.tcl
 export CAP_MARGIN = 10
 export SLEW_MARGIN = 10
 
@@ -120,4 +121,5 @@ endif
 export MIN_ROUTING_LAYER = Metal2
 export MAX_ROUTING_LAYER = Metal5
 export FASTROUTE_TCL = $(FLOW_DIR)fastroute.tcl
+export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)long_nets.tcl
 export FILL_CELLS = sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1
