@@ -1,4 +1,4 @@
-Run 16: static IR drop of the memory test groups on release 1.1's layout
+Run 17: static IR drop of the memory test groups on release 1.1's layout
 =========================================================================
 
 Release 2.0 tests the macros in four groups, one after the other
