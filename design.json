@@ -66,7 +66,9 @@
       "+test=reset_apb",
       "+test=collide",
       "+test=offsets",
-      "+test=ring"
+      "+test=ring",
+      "+test=gain",
+      "+test=gain_reset"
     ],
     "timescale": "1ns/1ps"
   },
