@@ -14,3 +14,20 @@ gds = "build/$variant/final/rxbb.gds"
 [[goal]]
 figure = "die_width_um"
 min = 3194.875
+
+# the bench's own macro models, with the self-test's fault plan and pin rules
+[[macro]]
+name = "RM_IHPSG13_2P_256x32_c2_bm_bist"
+model = ["tb/rxbb_sram_models.sv"]
+
+[[macro]]
+name = "RM_IHPSG13_1P_256x48_c2_bm_bist"
+model = ["tb/rxbb_sram_models.sv"]
+
+[[macro]]
+name = "RM_IHPSG13_1P_64x64_c2_bm_bist"
+model = ["tb/rxbb_sram_models.sv"]
+
+[[macro]]
+name = "RM_IHPSG13_1P_256x64_c2_bm_bist"
+model = ["tb/rxbb_sram_models.sv"]

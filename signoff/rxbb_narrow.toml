@@ -18,3 +18,20 @@ max = 2875.392
 start = "build/base/final/rxbb.def"
 keep = ["logic", "ports", "pin_order"]
 reason = "the narrow revision re-places the base's netlist in a narrower outline; only the clock tree, repair buffers and sizes may differ"
+
+# the bench's own macro models, with the self-test's fault plan and pin rules
+[[macro]]
+name = "RM_IHPSG13_2P_256x32_c2_bm_bist"
+model = ["tb/rxbb_sram_models.sv"]
+
+[[macro]]
+name = "RM_IHPSG13_1P_256x48_c2_bm_bist"
+model = ["tb/rxbb_sram_models.sv"]
+
+[[macro]]
+name = "RM_IHPSG13_1P_64x64_c2_bm_bist"
+model = ["tb/rxbb_sram_models.sv"]
+
+[[macro]]
+name = "RM_IHPSG13_1P_256x64_c2_bm_bist"
+model = ["tb/rxbb_sram_models.sv"]
