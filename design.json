@@ -70,7 +70,10 @@
       "+test=offsets",
       "+test=ring",
       "+test=gain",
-      "+test=gain_reset"
+      "+test=gain_reset",
+      "+test=mbist",
+      "+test=mbist_faults +mbist_faults",
+      "+test=mbist_reset"
     ],
     "timescale": "1ns/1ps"
   },

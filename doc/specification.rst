@@ -778,7 +778,12 @@ Verification
 
 The reference model (``model/``) implements the data path arithmetic above and
 the result word. It checks that each typed-in code has a perfect periodic
-autocorrelation, so that a mistyped chip fails.
+autocorrelation, so that a mistyped chip fails. It also holds what software
+sees of the memory self-test: the registers that a request, a test and a
+main-domain reset clear or keep, the ``MBIST_FAIL`` bit of each macro, the
+test's length in edges and the fault plan of the macro models below. A window
+after a test is modelled as after a reset, because the data path keeps no
+state from one window to the next.
 
 The self-checking testbench (``tb/``) drives the ports only. It runs in the
 sign-off simulator and in the project's four-state simulator, with at most 12
@@ -801,16 +806,79 @@ runs cover:
 * carrier offsets at both ends of their range, and gaps in ``adc_valid``;
 * late estimates, and words offered during reset;
 * the latency from ``adc_*`` to the fold write, seen as the position of an
-  impulse in the CIR and in the result's TIME.
+  impulse in the CIR and in the result's TIME;
+* ``FE_GAIN`` writes before, during and between windows, completing two, one
+  and no edges before the edge that raises ``fe_rx_en``, two writes held
+  through three abutting windows, and reads while a write is held (run
+  ``gain``), and a main-domain and an APB-domain reset while a write is held,
+  with an access in the first cycle after each (run ``gain_reset``);
+* the memory self-test (runs ``mbist``, ``mbist_faults`` and
+  ``mbist_reset``), listed below.
 
-The release 1.2 bench (``eco/rxbb_tb.patch``) checks at every ``clk`` edge
-that ``fe_gain`` holds while ``fe_rx_en`` was high and otherwise equals a
-value that the requested gain may hold, and that a read of ``FE_GAIN``
-returns the port's gain. Two runs are added: ``gain`` (writes before, during
-and between windows, completing two, one and no edges before the edge that
-raises ``fe_rx_en``, two writes held through three abutting windows, reads
-while a write is held) and ``gain_reset`` (a main-domain and an APB-domain
-reset while a write is held, with an access in the first cycle after each).
+At every ``clk`` edge the bench checks that ``fe_gain`` holds while
+``fe_rx_en`` was high and otherwise equals a value that the requested gain may
+hold, and that a read of ``FE_GAIN`` returns the port's gain. It counts the
+edges of every run of ``nb_ready`` low, so that a started test must hold it
+low for exactly 20,512 edges and a refused request for 1 to 16.
+
+The bench has its own behavioural models of the four macros (``tb/``), which
+sign-off uses in place of the kit's. They have the kit's pins and BIST
+multiplexer, write through the bit mask, register the read data at the clock
+edge, return the written word on a write with ``REN`` high, and hold a word
+undefined until it is written. Each port checks the pin rules of section
+Memory self-test at its clock edges: no access (``MEN`` or ``BIST_MEN`` high
+through the multiplexer) at the two edges before and the two edges after a
+change of ``BIST_EN``, and the functional ``MEN`` low while ``BIST_EN`` is
+high. A violation is an error of the run. This is how the bench checks the
+order of ``BIST_MEN`` and ``BIST_EN`` at a main-domain reset without reaching
+inside the block. The rules start at the first edge at which the port is
+quiet, because every pin is random until the reset has reached the collar.
+
+With the plusarg ``+mbist_faults`` each model counts the rises of its
+``BIST_EN`` from power-on, one per test, and applies one fault in each test to
+the macro of the plan, which it recognises by its instance path:
+
+=====  =============================  =================
+Tests  Macro                          ``MBIST_FAIL`` bit
+=====  =============================  =================
+1-5    fold buffer set 1, lane 2      8
+6-10   CIR slot 1                     13
+11-15  anchor contexts, word B        17
+16-20  results                        18
+=====  =============================  =================
+
+The five faults of each macro, in test order, are data bit 5 stuck at 0, data
+bit 11 stuck at 1, address bit 3 stuck at 0, a rising write of bit 7 at
+address 9 that sets bit 7 at address 3, and the same from address 3 to
+address 9. After each test the bench expects ``MBIST_FAIL`` to hold that
+macro's bit alone. With the kit's models nothing is injected, so that run
+fails.
+
+The self-test runs cover:
+
+* a test with the function idle: all 19 macros pass, ``done`` alone is set,
+  and ``nb_ready`` is low for exactly 20,512 edges;
+* requests refused for a pending estimate, a dispatched window, an open
+  window and a running correlation, each with ``refused`` alone set, nothing
+  else changed and the estimate served afterwards, and a request while
+  ``busy`` that is ignored;
+* a word taken at the edge at which ``nb_ready`` falls for a request: the offer
+  is moved by one edge between attempts until it meets the fall, the run fails
+  if it never does, the request must be refused and the estimate served, and
+  no word may be lost in any attempt;
+* accesses during the test: every memory window ends with ``apb_slverr`` and
+  data 0, registers are served, ``FE_GAIN`` and ``TH_FACTOR`` are written and
+  read back, and ``TIME`` runs;
+* what the test clears (``RES_WRITE``, ``RES_READ``, a full ring and its
+  ``irq``, ``CIR_STATUS``, pending anchors) and keeps (``FE_GAIN``,
+  ``TH_FACTOR``, ``NB_DROPS``, ``RES_LOST``, ``IRQ_ENABLE``, the time base),
+  compared with the reference model, and a window after it checked bit for bit
+  with its CIR and context;
+* the 20 faults of the plan;
+* a main-domain reset of four edges in mid-test, with an access in its first
+  cycle, the status cleared and a window served after it, and an APB-domain
+  reset in mid-test, with an access in its first cycle, after which the test
+  ends as usual with ``done`` set.
 
 Short scripts of the project check what sign-off does not: a scan shift
 simulation through every chain of the final netlist, a four-state simulation

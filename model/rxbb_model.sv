@@ -263,4 +263,120 @@ package rxbb_model_pkg;
     endfunction
   endclass
 
+  // memory self-test as software sees it
+  localparam int MBIST_MACROS = 19;
+  localparam int MBIST_TEST_EDGES = 20512;
+  localparam int MBIST_REFUSED_EDGES = 16;
+  localparam logic [3:0] MBIST_BUSY = 4'b0001;
+  localparam logic [3:0] MBIST_DONE = 4'b0010;
+  localparam logic [3:0] MBIST_FAILED = 4'b0100;
+  localparam logic [3:0] MBIST_REFUSED = 4'b1000;
+
+  function automatic int mbist_fold_bit(int set, int lane);
+    return 6 * set + lane;
+  endfunction
+
+  function automatic int mbist_cir_bit(int slot);
+    return 12 + slot;
+  endfunction
+
+  function automatic int mbist_context_bit(int word);
+    return 16 + word;
+  endfunction
+
+  localparam int MBIST_RESULTS_BIT = 18;
+
+  // The bench's macro models apply five faults to one macro of each kind, one fault a test, in the order fold
+  // buffer (set 1, lane 2), CIR slot 1, context word B, results. Tests count from 1 after power-on.
+  localparam int MBIST_FAULTS_EACH = 5;
+
+  function automatic int mbist_fault_bit(int test);
+    if (test < 1) return -1;
+    case ((test - 1) / MBIST_FAULTS_EACH)
+      0: return mbist_fold_bit(1, 2);
+      1: return mbist_cir_bit(1);
+      2: return mbist_context_bit(1);
+      3: return MBIST_RESULTS_BIT;
+      default: return -1;
+    endcase
+  endfunction
+
+  function automatic string mbist_fault_name(int test);
+    case ((test - 1) % MBIST_FAULTS_EACH)
+      0: return "data bit 5 stuck at 0";
+      1: return "data bit 11 stuck at 1";
+      2: return "address bit 3 stuck at 0";
+      3: return "bit 7 coupled from address 9 to 3";
+      default: return "bit 7 coupled from address 3 to 9";
+    endcase
+  endfunction
+
+  // registers that a test request, a test, or a reset leave or clear
+  class rxbb_registers;
+    bit irq_enable;
+    int fe_gain;
+    int th_factor = 16;
+    int nb_drops;
+    int res_lost;
+    int res_write;
+    int res_read;
+    logic [3:0] cir_status;
+    logic [63:0] pending;
+    logic [3:0] mbist_status;
+    logic [18:0] mbist_fail;
+
+    function rxbb_registers copy();
+      copy = new;
+      copy.irq_enable = irq_enable;
+      copy.fe_gain = fe_gain;
+      copy.th_factor = th_factor;
+      copy.nb_drops = nb_drops;
+      copy.res_lost = res_lost;
+      copy.res_write = res_write;
+      copy.res_read = res_read;
+      copy.cir_status = cir_status;
+      copy.pending = pending;
+      copy.mbist_status = mbist_status;
+      copy.mbist_fail = mbist_fail;
+    endfunction
+
+    function int res_count();
+      return (res_write - res_read) & 511;
+    endfunction
+
+    // a request is ignored while busy, else refused or started; a refusal changes nothing else
+    function void mbist_request(bit idle);
+      if (mbist_status[0]) return;
+      mbist_status = idle ? MBIST_BUSY : MBIST_REFUSED;
+      mbist_fail = '0;
+    endfunction
+
+    // a test clears the ring, the CIR status and the anchors, and keeps every other register
+    function void mbist_end(logic [18:0] fail_bits);
+      mbist_status = MBIST_DONE | (fail_bits != '0 ? MBIST_FAILED : 4'b0);
+      mbist_fail = fail_bits;
+      res_write = 0;
+      res_read = 0;
+      cir_status = '0;
+      pending = '0;
+    endfunction
+
+    function void main_reset();
+      fe_gain = 0;
+      th_factor = 16;
+      nb_drops = 0;
+      res_lost = 0;
+      res_write = 0;
+      res_read = 0;
+      cir_status = '0;
+      pending = '0;
+      mbist_status = '0;
+      mbist_fail = '0;
+    endfunction
+
+    function void apb_reset();
+      irq_enable = 0;
+    endfunction
+  endclass
+
 endpackage

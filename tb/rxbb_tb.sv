@@ -23,6 +23,9 @@ module rxbb_tb;
   localparam logic [15:0] ADDR_RES_COUNT = 16'h0124;
   localparam logic [15:0] ADDR_RES_POP = 16'h0128;
   localparam logic [15:0] ADDR_RES_LOST = 16'h012c;
+  localparam logic [15:0] ADDR_MBIST_CTRL = 16'h0130;
+  localparam logic [15:0] ADDR_MBIST_STATUS = 16'h0134;
+  localparam logic [15:0] ADDR_MBIST_FAIL = 16'h0138;
   localparam logic [15:0] ADDR_RESULTS = 16'h1000;
   localparam logic [15:0] ADDR_CIR = 16'h2000;
   localparam logic [15:0] ADDR_CONTEXT = 16'h4000;
@@ -615,6 +618,7 @@ module rxbb_tb;
   int nb_idle = 0;
   int nb_stalls = 0;
   bit nb_random_gaps = 1;
+  int nb_wait_limit = 3000;
 
   function automatic void nb_after_edge();
     if (nb_current != null && nb_transfer_next) begin
@@ -652,7 +656,8 @@ module rxbb_tb;
     end
     if (nb_current != null) begin
       nb_valid = 1;
-      if (++nb_wait == 3000) fail($sformatf("word for anchor %0d not taken in 3000 cycles", nb_current.anchor));
+      if (++nb_wait == nb_wait_limit)
+        fail($sformatf("word for anchor %0d not taken in %0d cycles", nb_current.anchor, nb_wait_limit));
     end else begin
       nb_valid = 0;
       nb_data = {$urandom, $urandom};
@@ -707,6 +712,27 @@ module rxbb_tb;
     rx_en_port = fe_rx_en;
   endfunction
 
+  // runs of edges with nb_ready low; a run cut by a main-domain reset is dropped
+  int ready_low_edges = 0;
+  longint ready_fall_t = -1;
+  int ready_runs[$];
+  longint ready_run_start[$];
+
+  function automatic void track_ready();
+    if (!timed || t_now < 1) begin
+      ready_low_edges = 0;
+      return;
+    end
+    if (nb_ready !== 1'b1) begin
+      if (ready_low_edges == 0) ready_fall_t = t_now;
+      ready_low_edges++;
+    end else if (ready_low_edges > 0) begin
+      ready_runs.push_back(ready_low_edges);
+      ready_run_start.push_back(ready_fall_t);
+      ready_low_edges = 0;
+    end
+  endfunction
+
   bit main_reset_hold = 1;
 
   always @(negedge clk) begin
@@ -717,6 +743,7 @@ module rxbb_tb;
     nb_after_edge();
     check_clk_outputs();
     check_gain();
+    track_ready();
     rst_n = !main_reset_hold;
     next_timed = rst_n;
     t_next = timed ? t_now + 1 : -3;
@@ -734,23 +761,67 @@ module rxbb_tb;
   int irq_enable_age = 0;
   int apb_reset_edges = 0;
 
+  // one process drives the bus and callers queue their accesses, which keeps the simulator's code small
+  class apb_request;
+    int id;
+    bit write;
+    logic [15:0] addr;
+    logic [31:0] wdata;
+    logic [3:0] strb;
+    int limit;
+    bit at_edge;
+    bit allow_x;
+    bit shadow;
+    logic [31:0] rdata;
+    bit error;
+    bit abandoned;
+  endclass
+
+  apb_request apb_queue[$];
+  int apb_issued = 0;
+  int apb_finished = 0;
+  event apb_posted;
+  event apb_done;
+
   task automatic apb_access(input bit write, input logic [15:0] addr, input logic [31:0] wdata,
                             input logic [3:0] strb, output logic [31:0] rdata, output bit error,
                             output bit abandoned, input int limit = 24, input bit at_edge = 0,
-                            input bit allow_x = 0);
+                            input bit allow_x = 0, input bit shadow = 0);
+    apb_request request = new;
+    request.id = ++apb_issued;
+    request.write = write;
+    request.addr = addr;
+    request.wdata = wdata;
+    request.strb = strb;
+    request.limit = limit;
+    request.at_edge = at_edge;
+    request.allow_x = allow_x;
+    request.shadow = shadow;
+    apb_queue.push_back(request);
+    ->apb_posted;
+    while (apb_finished < request.id) @(apb_done);
+    rdata = request.rdata;
+    error = request.error;
+    abandoned = request.abandoned;
+  endtask
+
+  task automatic apb_drive(apb_request request);
     int cycles = 0;
-    rdata = '0;
-    error = 0;
-    abandoned = 0;
-    if (!at_edge) @(negedge apb_clk);
-    while (apb_busy || apb_rst_n !== 1'b1) @(negedge apb_clk);
+    bit write = request.write;
+    logic [15:0] addr = request.addr;
+    int limit = request.limit;
+    logic [31:0] rdata = '0;
+    bit error = 0;
+    bit abandoned = 0;
+    if (!request.at_edge) @(negedge apb_clk);
+    while (apb_rst_n !== 1'b1) @(negedge apb_clk);
     apb_busy = 1;
     apb_sel = 1;
     apb_enable = 0;
     apb_write = write;
     apb_addr = addr;
-    apb_wdata = write ? wdata : $urandom;
-    apb_strb = write ? strb : 4'h0;
+    apb_wdata = write ? request.wdata : $urandom;
+    apb_strb = write ? request.strb : 4'h0;
     apb_prot = 3'($urandom);
     apb_setups++;
     @(negedge apb_clk);
@@ -779,7 +850,8 @@ module rxbb_tb;
       if (cycles > limit) fail($sformatf("apb access to %04h took %0d cycles", addr, cycles));
       if (cycles > apb_cycles_max) apb_cycles_max = cycles;
       if (error && rdata !== 32'd0) fail($sformatf("apb_rdata %08h with slverr at %04h", rdata, addr));
-      if (!write && !error && !allow_x && ^rdata === 1'bx) fail($sformatf("apb_rdata unknown at %04h", addr));
+      if (!write && !error && !request.allow_x && ^rdata === 1'bx) fail($sformatf("apb_rdata unknown at %04h", addr));
+      if (write && !error && request.shadow) write_shadows(addr, request.wdata, request.strb);
       @(negedge apb_clk);
     end
     apb_sel = 0;
@@ -787,7 +859,21 @@ module rxbb_tb;
     apb_write = 0;
     apb_strb = 4'h0;
     apb_busy = 0;
+    request.rdata = rdata;
+    request.error = error;
+    request.abandoned = abandoned;
   endtask
+
+  initial begin
+    forever begin
+      apb_request request;
+      if (apb_queue.size() == 0) @(apb_posted);
+      request = apb_queue.pop_front();
+      apb_drive(request);
+      apb_finished = request.id;
+      ->apb_done;
+    end
+  end
 
   function automatic void write_shadows(logic [15:0] addr, logic [31:0] data, logic [3:0] strb);
     if (!strb[0]) return;
@@ -847,6 +933,17 @@ module rxbb_tb;
     end
   end
 
+  // test requests as the slave samples them
+  int mbist_requests = 0;
+  longint mbist_setup_t = -1;
+
+  always @(posedge apb_clk)
+    if (apb_rst_n === 1'b1 && apb_sel === 1'b1 && apb_enable !== 1'b1 && apb_write === 1'b1
+        && (apb_addr & 16'hfffc) == ADDR_MBIST_CTRL && apb_strb[0] === 1'b1 && apb_wdata[0] === 1'b1) begin
+      mbist_requests++;
+      mbist_setup_t = t_now;
+    end
+
   task automatic apb_read(input logic [15:0] addr, output logic [31:0] data);
     bit error, abandoned;
     apb_access(0, addr, '0, 4'h0, data, error, abandoned);
@@ -865,10 +962,9 @@ module rxbb_tb;
                            input bit at_edge = 0);
     bit error, abandoned;
     logic [31:0] unused;
-    apb_access(1, addr, data, strb, unused, error, abandoned, 24, at_edge);
+    apb_access(1, addr, data, strb, unused, error, abandoned, 24, at_edge, 0, 1);
     if (abandoned) fail($sformatf("write of %04h abandoned", addr));
     else if (error) fail($sformatf("write of %04h ended with slverr", addr));
-    else write_shadows(addr, data, strb);
   endtask
 
   task automatic expect_slverr(input bit write, input logic [15:0] addr, input logic [31:0] data = 32'hffffffff);
@@ -1012,10 +1108,16 @@ module rxbb_tb;
     end
   endtask
 
+  bit reader_busy = 0;
+
   initial begin
     forever begin
       @(negedge apb_clk);
-      if (reader_on && irq === 1'b1 && apb_rst_n === 1'b1) read_batch();
+      if (reader_on && irq === 1'b1 && apb_rst_n === 1'b1) begin
+        reader_busy = 1;
+        read_batch();
+        reader_busy = 0;
+      end
     end
   end
 
@@ -1103,7 +1205,7 @@ module rxbb_tb;
 
   task automatic reader_idle();
     int waited = 0;
-    while ((irq === 1'b1 && reader_on) || apb_busy || waited < 8) begin
+    while ((irq === 1'b1 && reader_on) || reader_busy || apb_busy || apb_queue.size() > 0 || waited < 8) begin
       @(negedge apb_clk);
       waited++;
       if (waited > 20000) begin
@@ -1205,9 +1307,10 @@ module rxbb_tb;
 
   // register map, then a quiet stretch
   task automatic test_idle();
-    logic [15:0] read_only [11] = '{ADDR_ID, ADDR_STATUS, ADDR_TIME, ADDR_PENDING_LO, ADDR_PENDING_HI, ADDR_NB_DROPS,
-                                    ADDR_CIR_STATUS, ADDR_RES_WRITE, ADDR_RES_READ, ADDR_RES_COUNT, ADDR_RES_LOST};
-    logic [15:0] unmapped [12] = '{16'h000c, 16'h0010, 16'h00fc, 16'h0130, 16'h0200, 16'h0ffc, 16'h1800, 16'h1ffc,
+    logic [15:0] read_only [13] = '{ADDR_ID, ADDR_STATUS, ADDR_TIME, ADDR_PENDING_LO, ADDR_PENDING_HI, ADDR_NB_DROPS,
+                                    ADDR_CIR_STATUS, ADDR_RES_WRITE, ADDR_RES_READ, ADDR_RES_COUNT, ADDR_RES_LOST,
+                                    ADDR_MBIST_STATUS, ADDR_MBIST_FAIL};
+    logic [15:0] unmapped [12] = '{16'h000c, 16'h0010, 16'h00fc, 16'h013c, 16'h0200, 16'h0ffc, 16'h1800, 16'h1ffc,
                                    16'h4400, 16'h4ffc, 16'h8000, 16'hfffc};
     logic [15:0] memories [7] = '{16'h1000, 16'h17fc, 16'h2000, 16'h25f8, 16'h3ffc, 16'h4000, 16'h43fc};
     logic [15:0] beyond_cir [4] = '{16'h2600, 16'h27fc, 16'h2e00, 16'h3ff8};
@@ -1230,6 +1333,9 @@ module rxbb_tb;
     expect_read(ADDR_RES_COUNT, 32'h1ff, 32'h0, "RES_COUNT after reset");
     expect_read(ADDR_RES_POP, 32'hffffffff, 32'h0, "RES_POP");
     expect_read(ADDR_RES_LOST, 32'hff, 32'h0, "RES_LOST after reset");
+    expect_read(ADDR_MBIST_CTRL, 32'hffffffff, 32'h0, "MBIST_CTRL");
+    expect_read(ADDR_MBIST_STATUS, 32'hffffffff, 32'h0, "MBIST_STATUS after reset");
+    expect_read(ADDR_MBIST_FAIL, 32'hffffffff, 32'h0, "MBIST_FAIL after reset");
     check_time_register();
 
     // byte strobes
@@ -1981,32 +2087,559 @@ module rxbb_tb;
     finish_test(7000);
   endtask
 
-  // run selection and watchdog
-  initial begin
+  // memory self-test
+  int mbist_tests = 0;
+  int mbist_refusals = 0;
+  int race_hits = 0;
+  longint mbist_fall_delay = -1;
+
+  function automatic void check_value(string name, longint seen, longint expected, string when);
+    if (seen != expected) fail($sformatf("%s %0d %s, expected %0d", name, seen, when, expected));
+  endfunction
+
+  task automatic read_registers(rxbb_registers seen);
+    logic [31:0] data;
+    apb_read(ADDR_IRQ_ENABLE, data);
+    seen.irq_enable = data[0];
+    apb_read(ADDR_FE_GAIN, data);
+    seen.fe_gain = int'(data[5:0]);
+    apb_read(ADDR_TH_FACTOR, data);
+    seen.th_factor = int'(data[7:0]);
+    apb_read(ADDR_NB_DROPS, data);
+    seen.nb_drops = int'(data[7:0]);
+    apb_read(ADDR_RES_LOST, data);
+    seen.res_lost = int'(data[7:0]);
+    apb_read(ADDR_RES_WRITE, data);
+    seen.res_write = int'(data[8:0]);
+    apb_read(ADDR_RES_READ, data);
+    seen.res_read = int'(data[8:0]);
+    apb_read(ADDR_CIR_STATUS, data);
+    seen.cir_status = data[3:0];
+    apb_read(ADDR_PENDING_LO, data);
+    seen.pending[31:0] = data;
+    apb_read(ADDR_PENDING_HI, data);
+    seen.pending[63:32] = data;
+    apb_read(ADDR_MBIST_STATUS, data);
+    seen.mbist_status = data[3:0];
+    if (data[31:4] !== '0) fail($sformatf("MBIST_STATUS reads %08h, bits above 3 set", data));
+    apb_read(ADDR_MBIST_FAIL, data);
+    seen.mbist_fail = data[18:0];
+    if (data[31:19] !== '0) fail($sformatf("MBIST_FAIL reads %08h, bits above 18 set", data));
+  endtask
+
+  task automatic compare_registers(rxbb_registers expected, rxbb_registers seen, string when);
+    logic [31:0] data;
+    check_value("IRQ_ENABLE", seen.irq_enable, expected.irq_enable, when);
+    check_value("FE_GAIN", seen.fe_gain, expected.fe_gain, when);
+    check_value("TH_FACTOR", seen.th_factor, expected.th_factor, when);
+    check_value("NB_DROPS", seen.nb_drops, expected.nb_drops, when);
+    check_value("RES_LOST", seen.res_lost, expected.res_lost, when);
+    check_value("RES_WRITE", seen.res_write, expected.res_write, when);
+    check_value("RES_READ", seen.res_read, expected.res_read, when);
+    check_value("CIR_STATUS", seen.cir_status, expected.cir_status, when);
+    check_value("MBIST_STATUS", seen.mbist_status, expected.mbist_status, when);
+    check_value("MBIST_FAIL", seen.mbist_fail, expected.mbist_fail, when);
+    if (seen.pending !== expected.pending)
+      fail($sformatf("PENDING %016h %s, expected %016h", seen.pending, when, expected.pending));
+    apb_read(ADDR_RES_COUNT, data);
+    check_value("RES_COUNT", data[8:0], expected.res_count(), when);
+  endtask
+
+  task automatic wait_mbist(output logic [31:0] status, input longint limit_edges = 2 * MBIST_TEST_EDGES,
+                            input int interval = 32);
+    longint limit = t_now + limit_edges;
+    apb_read(ADDR_MBIST_STATUS, status);
+    while (status[0] === 1'b1 && t_now < limit) begin
+      repeat (interval) @(negedge apb_clk);
+      apb_read(ADDR_MBIST_STATUS, status);
+    end
+    if (status[0] !== 1'b0) fail($sformatf("MBIST_STATUS still busy after %0d edges", limit_edges));
+  endtask
+
+  // The longest run of nb_ready low since the runs were cleared is the request's hold, and gives the edge at which
+  // nb_ready fell. Every other run must be a single edge, which the receive buffer takes after a word.
+  function automatic longint check_ready_run(int low, int high, string what);
+    int longest = 0;
+    longint fall = -1;
+    if (ready_low_edges != 0) fail($sformatf("nb_ready still low %0d edges after %s", ready_low_edges, what));
+    foreach (ready_runs[k])
+      if (ready_runs[k] > longest) begin
+        longest = ready_runs[k];
+        fall = ready_run_start[k];
+      end
+    if (longest < low || longest > high)
+      fail($sformatf("nb_ready low for runs of %p edges at %s, expected a run of %0d to %0d", ready_runs, what, low,
+                     high));
+    foreach (ready_runs[k])
+      if (ready_run_start[k] != fall && ready_runs[k] > 1)
+        fail($sformatf("nb_ready low for runs of %p edges at %s, more than one run", ready_runs, what));
+    return fall;
+  endfunction
+
+  // accesses while the test runs: memories refused, registers served, a request ignored
+  task automatic during_test();
+    logic [15:0] memories [7] = '{ADDR_RESULTS, 16'h17fc, ADDR_CIR, 16'h25fc, 16'h3df8, ADDR_CONTEXT, 16'h43fc};
+    foreach (memories[k]) expect_slverr(0, memories[k]);
+    expect_slverr(1, ADDR_CONTEXT);
+    expect_read(ADDR_ID, 32'hffffffff, 32'h52584242, "ID during the test");
+    check_time_register();
+    expect_read(ADDR_PENDING_LO, 32'hffffffff, 32'h0, "PENDING_LO during the test");
+    expect_read(ADDR_PENDING_HI, 32'hffffffff, 32'h0, "PENDING_HI during the test");
+    expect_read(ADDR_NB_DROPS, 32'hff, 32'(drops_expected), "NB_DROPS during the test");
+    apb_store(ADDR_FE_GAIN, 32'd33);
+    expect_read(ADDR_FE_GAIN, 32'h3f, 32'd33, "FE_GAIN written during the test");
+    apb_store(ADDR_TH_FACTOR, 32'd40);
+    expect_read(ADDR_TH_FACTOR, 32'hff, 32'd40, "TH_FACTOR written during the test");
+    apb_store(ADDR_MBIST_CTRL, 32'h1);
+    expect_read(ADDR_MBIST_STATUS, 32'hffffffff, 32'(MBIST_BUSY), "MBIST_STATUS after a request while busy");
+    expect_read(ADDR_MBIST_FAIL, 32'hffffffff, 32'h0, "MBIST_FAIL during the test");
+    check_time_register();
+    if (nb_ready !== 1'b0) fail("nb_ready high during the test");
+  endtask
+
+  // a request with the function idle, which must start a test; gives MBIST_FAIL
+  task automatic mbist_run(output logic [18:0] fail_bits, input bit accesses = 0);
+    logic [31:0] status, data;
+    longint setup, fall;
+    ready_runs.delete();
+    ready_run_start.delete();
+    apb_store(ADDR_MBIST_CTRL, 32'h1);
+    setup = mbist_setup_t;
+    mbist_tests++;
+    apb_read(ADDR_MBIST_STATUS, status);
+    if (status[3:0] !== MBIST_BUSY) fail($sformatf("MBIST_STATUS %b after a request with the function idle", status[3:0]));
+    apb_read(ADDR_MBIST_FAIL, data);
+    if (data !== 32'h0) fail($sformatf("MBIST_FAIL %05h after a request", data));
+    if (accesses) during_test();
+    wait_edges(MBIST_TEST_EDGES / 2 - int'(t_now - setup));
+    expect_read(ADDR_MBIST_STATUS, 32'hffffffff, 32'(MBIST_BUSY), "MBIST_STATUS in mid-test");
+    expect_read(ADDR_MBIST_FAIL, 32'hffffffff, 32'h0, "MBIST_FAIL in mid-test");
+    wait_mbist(status);
+    apb_read(ADDR_MBIST_FAIL, data);
+    fail_bits = data[18:0];
+    if (data[31:19] !== '0) fail($sformatf("MBIST_FAIL reads %08h", data));
+    if (status[3:0] !== (MBIST_DONE | (fail_bits != '0 ? MBIST_FAILED : 4'b0)))
+      fail($sformatf("MBIST_STATUS %b at the end of a test with MBIST_FAIL %05h", status[3:0], fail_bits));
+    wait_edges(2);
+    fall = check_ready_run(MBIST_TEST_EDGES, MBIST_TEST_EDGES, $sformatf("test %0d", mbist_tests));
+    if (fall >= 0 && mbist_fall_delay < 0) mbist_fall_delay = fall - setup;
+  endtask
+
+  // a request that the function refuses; nothing else changes
+  task automatic mbist_refused(string reason, bit quiet);
+    logic [31:0] status, data, pending_lo, pending_hi;
+    int gain = int'(fe_gain);
+    if (quiet) begin
+      apb_read(ADDR_PENDING_LO, pending_lo);
+      apb_read(ADDR_PENDING_HI, pending_hi);
+    end
+    ready_runs.delete();
+    ready_run_start.delete();
+    apb_store(ADDR_MBIST_CTRL, 32'h1);
+    mbist_refusals++;
+    wait_mbist(status, 400, 2);
+    if (status[3:0] !== MBIST_REFUSED) fail($sformatf("MBIST_STATUS %b after a request with %s", status[3:0], reason));
+    expect_read(ADDR_MBIST_FAIL, 32'hffffffff, 32'h0, $sformatf("MBIST_FAIL after a refusal for %s", reason));
+    void'(check_ready_run(1, MBIST_REFUSED_EDGES, $sformatf("a refusal for %s", reason)));
+    if (quiet) begin
+      expect_read(ADDR_PENDING_LO, 32'hffffffff, pending_lo, "PENDING_LO after a refusal");
+      expect_read(ADDR_PENDING_HI, 32'hffffffff, pending_hi, "PENDING_HI after a refusal");
+      expect_read(ADDR_FE_GAIN, 32'h3f, 32'(gain), "FE_GAIN after a refusal");
+      expect_read(ADDR_TH_FACTOR, 32'hff, 32'(th_shadow), "TH_FACTOR after a refusal");
+      expect_read(ADDR_NB_DROPS, 32'hff, 32'(drops_expected), "NB_DROPS after a refusal");
+    end
+  endtask
+
+  task automatic wait_function_idle(longint timeout);
+    logic [31:0] status;
+    longint limit = t_now + timeout;
+    reader_on = 1;
+    while (results_outstanding() && t_now < limit) @(tick);
+    reader_idle();
+    do apb_read(ADDR_CIR_STATUS, status); while (status[3] === 1'b1 && t_now < limit);
+    if (results_outstanding() || status[3] !== 1'b0) fail("the function does not become idle");
+  endtask
+
+  task automatic check_context(int anchor, longint t_start, int sample);
+    logic [31:0] low, high;
+    logic [15:0] addr = ADDR_CONTEXT + 16'(16 * anchor);
+    apb_read(addr, low);
+    apb_read(addr + 16'd4, high);
+    if ({high, low} !== context_word[anchor])
+      fail($sformatf("context word A of anchor %0d is %08h%08h, expected %016h", anchor, high, low,
+                     context_word[anchor]));
+    apb_read(addr + 16'd8, low);
+    apb_read(addr + 16'd12, high);
+    if (low !== 32'(t_start) || high !== 32'(sample))
+      fail($sformatf("context word B of anchor %0d is %08h%08h", anchor, high, low));
+  endtask
+
+  // Words offered so that one transfers at the edge at which nb_ready falls for a request. The offer is aimed at
+  // the request's setup edge plus the delay from setup to fall measured in the first test, and moved by one edge
+  // between attempts, because the request's synchronizer adds one edge or none.
+  task automatic mbist_race();
+    int offsets [8] = '{0, -1, 1, 0, -1, 1, 0, 2};
+    int started = 0;
+    bit hit = 0;
+    if (mbist_fall_delay < 0) begin
+      fail("no delay from request to the fall of nb_ready measured");
+      return;
+    end
+    for (int attempt = 0; attempt < 8 && !hit && started < 2; attempt++) begin
+      nb_request request;
+      logic [31:0] status, pending;
+      longint setup_t, offer, fall;
+      realtime setup_time;
+      int anchor = 40 + attempt;
+
+      wait_function_idle(8000);
+      reader_on = 0;
+      nb_random_gaps = 0;
+      nb_wait_limit = 3 * MBIST_TEST_EDGES;
+      ready_runs.delete();
+      ready_run_start.delete();
+      @(negedge apb_clk);
+      setup_time = $realtime + apb_period_seen / 2.0;
+      setup_t = t_now + longint'($floor((setup_time - edge_time) / clk_period_seen));
+      offer = setup_t + mbist_fall_delay + offsets[attempt];
+      request = send(anchor, attempt % 16, 400 * attempt - 1500, 150 * attempt, attempt % 6, offer + 700);
+      request.offer_at = offer;
+      void'(signal(request, 70 + 9 * attempt, 12.0, attempt % 5));
+      apb_store(ADDR_MBIST_CTRL, 32'h1, 4'hf, 1);
+      if (mbist_setup_t != setup_t) note($sformatf("request set up at T=%0d, aimed at %0d", mbist_setup_t, setup_t));
+      wait_mbist(status, 3 * MBIST_TEST_EDGES, 4);
+      wait_edges(2);
+      if (status[3:0] === MBIST_REFUSED) begin
+        fall = check_ready_run(1, MBIST_REFUSED_EDGES, "a refusal for a word taken with the request");
+        mbist_refusals++;
+        if (request.accepted == null) begin
+          fail($sformatf("request refused with the function idle and the word offered at T=%0d not taken", offer));
+        end else begin
+          if (request.accepted.t_accept == fall) begin
+            hit = 1;
+            race_hits++;
+          end
+          $display("NOTE race attempt %0d: word taken at T=%0d, nb_ready fell at T=%0d, request refused", attempt,
+                   request.accepted.t_accept, fall);
+          apb_read(anchor < 32 ? ADDR_PENDING_LO : ADDR_PENDING_HI, pending);
+          if (pending[anchor%32] !== 1'b1) fail($sformatf("anchor %0d not pending after the refused request", anchor));
+        end
+      end else if (status[3:0] === MBIST_DONE) begin
+        fall = check_ready_run(MBIST_TEST_EDGES, MBIST_TEST_EDGES, "a test with a word waiting");
+        started++;
+        mbist_tests++;
+        $display("NOTE race attempt %0d: word offered at T=%0d, nb_ready fell at T=%0d, test ran", attempt, offer,
+                 fall);
+        if (request.accepted != null && request.accepted.t_accept <= fall)
+          fail($sformatf("test ran though a word was taken at T=%0d and nb_ready fell at T=%0d",
+                         request.accepted.t_accept, fall));
+        expect_read(ADDR_MBIST_FAIL, 32'hffffffff, 32'h0, "MBIST_FAIL after a test in the race");
+        wait_accepted(request);
+      end else begin
+        fail($sformatf("MBIST_STATUS %b after a request in the race", status[3:0]));
+      end
+      reader_on = 1;
+      wait_resolved(request, t_now + 8000);
+      if (hit && request.accepted != null && request.accepted.outcome > 1)
+        fail($sformatf("estimate taken at the fall of nb_ready ended with status %0d", request.accepted.outcome));
+      nb_random_gaps = 1;
+      nb_wait_limit = 3000;
+    end
+    if (!hit) fail("no word was taken at the edge at which nb_ready fell for a request");
+  endtask
+
+  // refusals, a clean test with accesses during it, a window after it, and a word at the edge of a request
+  task automatic test_mbist();
+    nb_request first, after, lates[$];
+    logic [31:0] status;
+    logic [18:0] fail_bits;
+    rxbb_registers expected, seen;
+
+    power_on();
+    configure(16, 12);
+    air_on = 1;
+    reader_on = 1;
+
+    // writes that request nothing
+    ready_runs.delete();
+    apb_store(ADDR_MBIST_CTRL, 32'hfffffffe);
+    apb_store(ADDR_MBIST_CTRL, 32'h1, 4'b1110);
+    wait_edges(40);
+    expect_read(ADDR_MBIST_STATUS, 32'hffffffff, 32'h0, "MBIST_STATUS after writes that request nothing");
+    if (ready_runs.size() != 0 || nb_ready !== 1'b1) fail("nb_ready fell after a write that requests nothing");
+
+    // refused for a pending estimate, a dispatched or open window and a running correlation
+    first = send(3, 4, 700, 200, 2, 2500, ALLOW_SERVED, 1);
+    void'(signal(first, 80, 11.0, 1));
+    void'(send_delay(9, 0, 7, 1000, ALLOW_SERVED));
+    wait_accepted(first);
+    wait_t(500);
+    mbist_refused("an estimate pending", 1);
+    wait_t(first.t_start - 60);
+    mbist_refused("a window dispatched", 0);
+    wait_t(first.t_start + 400);
+    mbist_refused("a window open", 0);
+    wait_t(last_of(first.t_start, 2) + 4);
+    apb_read(ADDR_CIR_STATUS, status);
+    if (status[3] !== 1'b1) fail("CIR_STATUS shows no correlation running after the window");
+    mbist_refused("a correlation running", 0);
+    wait_resolved(first, last_of(first.t_start, 2) + 4000);
+    if (first.accepted != null && first.accepted.outcome > 1)
+      fail($sformatf("estimate met by refused requests ended with status %0d", first.accepted.outcome));
+    wait_function_idle(4000);
+
+    // a full ring left unread and lost results, so that the test clears and keeps something
+    reader_on = 0;
+    for (int k = 0; k < 260; k++) begin
+      lates.push_back(send_delay(k % 64, k % 16, k % 6, 10, ALLOW_LATE | ALLOW_NONE));
+      wait_edges(20);
+    end
+    wait_edges(300);
+    lost_expected = 4;
+    expect_read(ADDR_RES_LOST, 32'hff, 32'd4, "RES_LOST before the test");
+    expect_read(ADDR_RES_COUNT, 32'h1ff, 32'd256, "RES_COUNT before the test");
+    foreach (lates[k]) if (lates[k].accepted != null) lates[k].accepted.resolved = 1;
+    if (irq !== 1'b1) fail("irq low with the ring full before the test");
+
+    // a test with the function idle
+    seen = new;
+    read_registers(seen);
+    if (seen.cir_status[2] !== 1'b1) fail("CIR_STATUS shows no complete CIR before the test");
+    expected = seen.copy();
+    expected.mbist_request(1);
+    expected.fe_gain = 33;
+    expected.th_factor = 40;
+    expected.mbist_end('0);
+    mbist_run(fail_bits, 1);
+    if (fail_bits !== '0) fail($sformatf("MBIST_FAIL %05h after a test of good macros", fail_bits));
+    repeat (6) @(negedge apb_clk);
+    if (irq !== 1'b0) fail("irq high after the test emptied the ring");
+    seen = new;
+    read_registers(seen);
+    compare_registers(expected, seen, "after the test");
+    expect_read(ADDR_STATUS, 32'h3, 32'h0, "STATUS after the test");
+    foreach (slot_owner[k]) slot_owner[k] = null;
+
+    // the function after the test
+    reader_on = 1;
+    after = send(17, 6, -1200, 900, 4, t_now + 1500, ALLOW_SERVED, 1);
+    void'(signal(after, 100, 12.0, 2));
+    wait_accepted(after);
+    wait_edges(20);
+    check_context(17, after.t_start, 4);
+    expect_window_gain(after, 33, 33, "first window after the test");
+    wait_resolved(after, last_of(after.t_start, 4) + 4000);
+
+    // a word at the edge at which nb_ready falls
+    mbist_race();
+    finish_test(8000);
+    $display("NOTE %0d tests, %0d refusals, %0d words taken at the fall of nb_ready", mbist_tests, mbist_refusals,
+             race_hits);
+  endtask
+
+  // one fault of the models' plan in each test, each in the macro of one MBIST_FAIL bit
+  task automatic test_mbist_faults();
+    logic [18:0] fail_bits, expected;
+
+    power_on();
+    configure(16, 3);
+    if (!$test$plusargs("mbist_faults")) fail("run without +mbist_faults, so the models inject nothing");
+    for (int test = 1; test <= 4 * MBIST_FAULTS_EACH; test++) begin
+      expected = 19'd1 << mbist_fault_bit(test);
+      mbist_run(fail_bits);
+      if (mbist_tests != test) fail($sformatf("test %0d counted as %0d", test, mbist_tests));
+      if (fail_bits !== expected)
+        fail($sformatf("test %0d, %s in the macro of bit %0d: MBIST_FAIL %05h, expected %05h", test,
+                       mbist_fault_name(test), mbist_fault_bit(test), fail_bits, expected));
+      else
+        $display("NOTE test %0d: %s found in the macro of bit %0d", test, mbist_fault_name(test),
+                 mbist_fault_bit(test));
+    end
+    finish_test(100);
+  endtask
+
+  // a main-domain reset and an apb reset in mid-test, each with an access in its first cycle
+  task automatic test_mbist_reset();
+    nb_request first, second;
+    logic [31:0] data, status;
+    bit error, abandoned;
+    rxbb_registers expected, seen;
+
+    power_on();
+    configure(20, 9);
+    air_on = 1;
+    reader_on = 1;
+
+    // rst_n for four edges ends the test
+    apb_store(ADDR_MBIST_CTRL, 32'h1);
+    expect_read(ADDR_MBIST_STATUS, 32'hffffffff, 32'(MBIST_BUSY), "MBIST_STATUS after a request");
+    wait_edges(8000);
+    expect_read(ADDR_MBIST_STATUS, 32'hffffffff, 32'(MBIST_BUSY), "MBIST_STATUS before the main reset");
+    reader_idle();
+    reader_on = 0;
+    main_reset_hold = 1;
+    wait_edges(4);
+    main_reset_hold = 0;
+    wait (rst_n === 1'b1);
+    @(negedge apb_clk);
+    apb_access(0, ADDR_MBIST_STATUS, '0, 4'h0, data, error, abandoned, 24, 1);
+    if (abandoned) fail("read of MBIST_STATUS in the first cycle after rst_n abandoned");
+    else if (!error && data !== 32'h0) fail($sformatf("MBIST_STATUS %08h in the first cycle after rst_n", data));
+    wait_main_ready();
+    expected = new;
+    expected.irq_enable = 1;
+    expected.main_reset();
+    seen = new;
+    read_registers(seen);
+    compare_registers(expected, seen, "after a main reset in mid-test");
+    if (nb_ready !== 1'b1) fail("nb_ready low after a main reset in mid-test");
+
+    // the function after the cut test
+    reader_on = 1;
+    configure(20, 9);
+    first = send(5, 9, 1100, 300, 3, t_now + 1500, ALLOW_SERVED, 1);
+    void'(signal(first, 90, 12.0, 1));
+    wait_accepted(first);
+    wait_edges(20);
+    check_context(5, first.t_start, 3);
+    wait_resolved(first, last_of(first.t_start, 3) + 4000);
+    wait_function_idle(4000);
+
+    // apb_rst_n leaves the test running
+    ready_runs.delete();
+    ready_run_start.delete();
+    apb_store(ADDR_MBIST_CTRL, 32'h1);
+    mbist_tests++;
+    expect_read(ADDR_MBIST_STATUS, 32'hffffffff, 32'(MBIST_BUSY), "MBIST_STATUS after a request");
+    wait_edges(6000);
+    reader_idle();
+    reader_on = 0;
+    apb_reset_pulse(3);
+    apb_rst_n = 1;
+    apb_access(0, ADDR_MBIST_STATUS, '0, 4'h0, data, error, abandoned, 48, 1);
+    if (abandoned || error || data !== 32'(MBIST_BUSY))
+      fail($sformatf("MBIST_STATUS in the first cycle after apb reset: slverr %0d, data %08h", error, data));
+    expect_read(ADDR_IRQ_ENABLE, 32'h1, 32'h0, "IRQ_ENABLE after apb reset in mid-test");
+    wait_mbist(status);
+    if (status !== 32'(MBIST_DONE)) fail($sformatf("MBIST_STATUS %08h after a test cut by apb reset", status));
+    expect_read(ADDR_MBIST_FAIL, 32'hffffffff, 32'h0, "MBIST_FAIL after a test with an apb reset");
+    wait_edges(2);
+    void'(check_ready_run(MBIST_TEST_EDGES, MBIST_TEST_EDGES, "a test with an apb reset"));
+    apb_store(ADDR_IRQ_ENABLE, 32'd1);
+
+    // the function after the test
+    reader_on = 1;
+    second = send(50, 14, -2500, 1700, 0, t_now + 1500, ALLOW_SERVED, 1);
+    void'(signal(second, 120, 12.0, 3));
+    wait_accepted(second);
+    wait_edges(20);
+    check_context(50, second.t_start, 0);
+    finish_test(8000);
+  endtask
+
+  // run selection and watchdog. Each run has a process of its own, because one process that inlines every run
+  // gives the simulator's C++ compiler a function too large to build in reasonable time.
+  function automatic bit selected(string name);
     int seed;
     if (!$value$plusargs("test=%s", test_name)) test_name = "workload";
+    if (test_name != name) return 0;
     verbose = $test$plusargs("verbose");
     if ($value$plusargs("seed=%d", seed)) void'($urandom(seed));
     if (!tables_ok) fail("model tables");
-    case (test_name)
-      "workload": test_workload();
-      "idle": test_idle();
-      "reset_main": test_reset_main();
-      "reset_apb": test_reset_apb();
-      "collide": test_collide();
-      "offsets": test_offsets();
-      "ring": test_ring();
-      "gain": test_gain();
-      "gain_reset": test_gain_reset();
-      default: fail($sformatf("no test named %s", test_name));
-    endcase
-    report();
+    return 1;
+  endfunction
+
+  initial
+    if (selected("workload")) begin
+      test_workload();
+      report();
+    end
+
+  initial
+    if (selected("idle")) begin
+      test_idle();
+      report();
+    end
+
+  initial
+    if (selected("reset_main")) begin
+      test_reset_main();
+      report();
+    end
+
+  initial
+    if (selected("reset_apb")) begin
+      test_reset_apb();
+      report();
+    end
+
+  initial
+    if (selected("collide")) begin
+      test_collide();
+      report();
+    end
+
+  initial
+    if (selected("offsets")) begin
+      test_offsets();
+      report();
+    end
+
+  initial
+    if (selected("ring")) begin
+      test_ring();
+      report();
+    end
+
+  initial
+    if (selected("gain")) begin
+      test_gain();
+      report();
+    end
+
+  initial
+    if (selected("gain_reset")) begin
+      test_gain_reset();
+      report();
+    end
+
+  initial
+    if (selected("mbist")) begin
+      test_mbist();
+      report();
+    end
+
+  initial
+    if (selected("mbist_faults")) begin
+      test_mbist_faults();
+      report();
+    end
+
+  initial
+    if (selected("mbist_reset")) begin
+      test_mbist_reset();
+      report();
+    end
+
+  initial begin
+    string known [12] = '{"workload", "idle", "reset_main", "reset_apb", "collide", "offsets",
+                         "ring", "gain", "gain_reset", "mbist", "mbist_faults", "mbist_reset"};
+    bit found = 0;
+    if (!$value$plusargs("test=%s", test_name)) test_name = "workload";
+    foreach (known[k]) if (known[k] == test_name) found = 1;
+    if (!found) begin
+      fail($sformatf("no test named %s", test_name));
+      report();
+    end
   end
 
   initial begin
+    int cycles = 150000;
     #1;
-    #(period_ns * 150000);
-    fail("watchdog: test not finished after 150000 cycles");
+    if (test_name == "mbist") cycles = 250000;
+    if (test_name == "mbist_faults") cycles = 500000;
+    #(period_ns * cycles);
+    fail($sformatf("watchdog: test not finished after %0d cycles", cycles));
     $display("BENCH FAIL: watchdog");
     $fatal(1, "watchdog");
   end
