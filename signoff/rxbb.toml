@@ -31,3 +31,11 @@ model = ["tb/rxbb_sram_models.sv"]
 [[macro]]
 name = "RM_IHPSG13_1P_256x64_c2_bm_bist"
 model = ["tb/rxbb_sram_models.sv"]
+
+[[fault]]
+patch = "tests/faults/mbist_compare_disabled.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/mbist_ascending.patch"
+fails = "bench"
