@@ -826,13 +826,15 @@ sign-off uses in place of the kit's. They have the kit's pins and BIST
 multiplexer, write through the bit mask, register the read data at the clock
 edge, return the written word on a write with ``REN`` high, and hold a word
 undefined until it is written. Each port checks the pin rules of section
-Memory self-test at its clock edges: no access (``MEN`` or ``BIST_MEN`` high
-through the multiplexer) at the two edges before and the two edges after a
-change of ``BIST_EN``, and the functional ``MEN`` low while ``BIST_EN`` is
-high. A violation is an error of the run. This is how the bench checks the
-order of ``BIST_MEN`` and ``BIST_EN`` at a main-domain reset without reaching
-inside the block. The rules start at the first edge at which the port is
-quiet, because every pin is random until the reset has reached the collar.
+Memory self-test: no access (``MEN`` or ``BIST_MEN`` high through the
+multiplexer) at the two edges before and the two edges after a change of
+``BIST_EN``, and the functional ``MEN`` low while ``BIST_EN`` is high. Because
+the macro's clock is gated, the edges are counted in periods of the ungated
+clock, taken as the shortest time seen between two edges of the port. A
+violation is an error of the run. This is how the bench checks the order of
+``BIST_MEN`` and ``BIST_EN`` at a main-domain reset without reaching inside
+the block. The rules start at the first edge at which the port is quiet,
+because every pin is random until the reset has reached the collar.
 
 With the plusarg ``+mbist_faults`` each model counts the rises of its
 ``BIST_EN`` from power-on, one per test, and applies one fault in each test to
