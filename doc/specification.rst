@@ -853,7 +853,8 @@ The five faults of each macro, in test order, are data bit 5 stuck at 0, data
 bit 11 stuck at 1, address bit 3 stuck at 0, a rising write of bit 7 at
 address 9 that sets bit 7 at address 3, and the same from address 3 to
 address 9. After each test the bench expects ``MBIST_FAIL`` to hold that
-macro's bit alone. With the kit's models nothing is injected, so that run
+macro's bit alone. In test 21 every macro has data bit 5 stuck at 0, and all
+19 bits must be set. With the kit's models nothing is injected, so that run
 fails.
 
 The self-test runs cover:
@@ -876,7 +877,7 @@ The self-test runs cover:
   ``TH_FACTOR``, ``NB_DROPS``, ``RES_LOST``, ``IRQ_ENABLE``, the time base),
   compared with the reference model, and a window after it checked bit for bit
   with its CIR and context;
-* the 20 faults of the plan;
+* the 21 tests of the fault plan;
 * a main-domain reset of four edges in mid-test, with an access in its first
   cycle, the status cleared and a window served after it, and an APB-domain
   reset in mid-test, with an access in its first cycle, after which the test

@@ -1,7 +1,8 @@
 `timescale 1ns / 1ps
 
 // One SRAM port pair behind the BIST multiplexer. A fault of the plan is applied to the macro whose instance path
-// holds CHOSEN, during the self-test numbered FIRST_TEST + fault since power-on, when +mbist_faults is given.
+// holds CHOSEN, during the self-test numbered FIRST_TEST + fault since power-on, when +mbist_faults is given. In test
+// EVERY_TEST every macro has its data bit 5 stuck at 0.
 module rxbb_sram_core #(
   parameter int WORDS = 256,
   parameter int BITS = 32,
@@ -49,6 +50,7 @@ module rxbb_sram_core #(
   localparam int COUPLING_BIT = 7;
   localparam int LOW_ADDRESS = 3;
   localparam int HIGH_ADDRESS = 9;
+  localparam int EVERY_TEST = 21;
 
   logic [BITS-1:0] memory [WORDS];
 
@@ -83,7 +85,9 @@ module rxbb_sram_core #(
   end
 
   function automatic int fault();
-    if (!faults_on || !chosen || !a_bist_en || tests < FIRST_TEST || tests > FIRST_TEST + 4) return -1;
+    if (!faults_on || !a_bist_en) return -1;
+    if (tests == EVERY_TEST) return 0;
+    if (!chosen || tests < FIRST_TEST || tests > FIRST_TEST + 4) return -1;
     return tests - FIRST_TEST;
   endfunction
 

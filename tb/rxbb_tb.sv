@@ -2244,10 +2244,11 @@ module rxbb_tb;
     if (quiet) begin
       expect_read(ADDR_PENDING_LO, 32'hffffffff, pending_lo, "PENDING_LO after a refusal");
       expect_read(ADDR_PENDING_HI, 32'hffffffff, pending_hi, "PENDING_HI after a refusal");
-      expect_read(ADDR_FE_GAIN, 32'h3f, 32'(gain), "FE_GAIN after a refusal");
-      expect_read(ADDR_TH_FACTOR, 32'hff, 32'(th_shadow), "TH_FACTOR after a refusal");
-      expect_read(ADDR_NB_DROPS, 32'hff, 32'(drops_expected), "NB_DROPS after a refusal");
     end
+    expect_read(ADDR_FE_GAIN, 32'h3f, 32'(gain), "FE_GAIN after a refusal");
+    expect_read(ADDR_TH_FACTOR, 32'hff, 32'(th_shadow), "TH_FACTOR after a refusal");
+    expect_read(ADDR_NB_DROPS, 32'hff, 32'(drops_expected), "NB_DROPS after a refusal");
+    expect_read(ADDR_RES_LOST, 32'hff, 32'(lost_expected), "RES_LOST after a refusal");
   endtask
 
   task automatic wait_function_idle(longint timeout);
@@ -2437,7 +2438,7 @@ module rxbb_tb;
              race_hits);
   endtask
 
-  // one fault of the models' plan in each test, each in the macro of one MBIST_FAIL bit
+  // one fault of the models' plan in each test, each in the macro of one MBIST_FAIL bit, then one in every macro
   task automatic test_mbist_faults();
     logic [18:0] fail_bits, expected;
 
@@ -2455,6 +2456,10 @@ module rxbb_tb;
         $display("NOTE test %0d: %s found in the macro of bit %0d", test, mbist_fault_name(test),
                  mbist_fault_bit(test));
     end
+    mbist_run(fail_bits);
+    if (fail_bits !== '1)
+      fail($sformatf("test %0d, %s in every macro: MBIST_FAIL %05h", MBIST_EVERY_TEST,
+                     mbist_fault_name(MBIST_EVERY_TEST), fail_bits));
     finish_test(100);
   endtask
 
