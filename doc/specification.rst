@@ -866,9 +866,11 @@ The self-test runs cover:
   else changed and the estimate served afterwards, and a request while
   ``busy`` that is ignored;
 * a word taken at the edge at which ``nb_ready`` falls for a request: the offer
-  is moved by one edge between attempts until it meets the fall, the run fails
-  if it never does, the request must be refused and the estimate served, and
-  no word may be lost in any attempt;
+  is moved by one edge between attempts until it meets the fall and then one
+  edge either side, the run fails if it never meets it, a word taken at or
+  before the fall must make the request refused and its estimate be served, a
+  word offered after it waits through the test, and no word may be lost in any
+  attempt;
 * accesses during the test: every memory window ends with ``apb_slverr`` and
   data 0, registers are served, ``FE_GAIN`` and ``TH_FACTOR`` are written and
   read back, and ``TIME`` runs;

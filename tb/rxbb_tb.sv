@@ -2277,7 +2277,8 @@ module rxbb_tb;
 
   // Words offered so that one transfers at the edge at which nb_ready falls for a request. The offer is aimed at
   // the request's setup edge plus the delay from setup to fall measured in the first test, and moved by one edge
-  // between attempts, because the request's synchronizer adds one edge or none.
+  // between attempts, because the request's synchronizer adds one edge or none. The sweep goes on to an edge
+  // either side of the aim after the race is met.
   task automatic mbist_race();
     int offsets [8] = '{0, -1, 1, 0, -1, 1, 0, 2};
     int started = 0;
@@ -2286,7 +2287,8 @@ module rxbb_tb;
       fail("no delay from request to the fall of nb_ready measured");
       return;
     end
-    for (int attempt = 0; attempt < 8 && !hit && started < 2; attempt++) begin
+    for (int attempt = 0; attempt < 8 && !(hit && attempt >= 3) && started < 2; attempt++) begin
+      bit met = 0;
       nb_request request;
       logic [31:0] status, pending;
       longint setup_t, offer, fall;
@@ -2317,6 +2319,7 @@ module rxbb_tb;
           fail($sformatf("request refused with the function idle and the word offered at T=%0d not taken", offer));
         end else begin
           if (request.accepted.t_accept == fall) begin
+            met = 1;
             hit = 1;
             race_hits++;
           end
@@ -2341,7 +2344,7 @@ module rxbb_tb;
       end
       reader_on = 1;
       wait_resolved(request, t_now + 8000);
-      if (hit && request.accepted != null && request.accepted.outcome > 1)
+      if (met && request.accepted != null && request.accepted.outcome > 1)
         fail($sformatf("estimate taken at the fall of nb_ready ended with status %0d", request.accepted.outcome));
       nb_random_gaps = 1;
       nb_wait_limit = 3000;
