@@ -961,8 +961,9 @@ The five faults of each macro, in test order, are data bit 5 stuck at 0, data
 bit 11 stuck at 1, address bit 3 stuck at 0, a rising write of bit 7 at
 address 9 that sets bit 7 at address 3, and the same from address 3 to
 address 9. After each test the bench expects ``MBIST_FAIL`` to hold that
-macro's bit alone. In test 21 every macro has data bit 5 stuck at 0, and all
-19 bits must be set. With the kit's models nothing is injected, so that run
+macro's bit alone. In test 21 every macro stores a word of all ones at address
+9 with bit 0 clear, which only the solid background finds, and all 19 bits
+must be set. With the kit's models nothing is injected, so that run
 fails.
 
 The self-test runs cover:

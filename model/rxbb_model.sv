@@ -287,7 +287,8 @@ package rxbb_model_pkg;
   localparam int MBIST_RESULTS_BIT = 18;
 
   // The bench's macro models apply five faults to one macro of each kind, one fault a test, in the order fold
-  // buffer (set 1, lane 2), CIR slot 1, context word B, results, and then one fault to every macro in test 21.
+  // buffer (set 1, lane 2), CIR slot 1, context word B, results, and then one fault to every macro in test 21,
+  // which only the solid background finds.
   // Tests count from 1 after power-on.
   localparam int MBIST_FAULTS_EACH = 5;
   localparam int MBIST_EVERY_TEST = 21;
@@ -304,7 +305,7 @@ package rxbb_model_pkg;
   endfunction
 
   function automatic string mbist_fault_name(int test);
-    if (test == MBIST_EVERY_TEST) return "data bit 5 stuck at 0";
+    if (test == MBIST_EVERY_TEST) return "a word of all ones at address 9 stored with bit 0 clear";
     case ((test - 1) % MBIST_FAULTS_EACH)
       0: return "data bit 5 stuck at 0";
       1: return "data bit 11 stuck at 1";

@@ -2,7 +2,8 @@
 
 // One SRAM port pair behind the BIST multiplexer. A fault of the plan is applied to the macro whose instance path
 // holds CHOSEN, during the self-test numbered FIRST_TEST + fault since power-on, when +mbist_faults is given. In test
-// EVERY_TEST every macro has its data bit 5 stuck at 0.
+// EVERY_TEST every macro stores a word of all ones at address 9 with bit 0 clear, a fault that only the solid
+// background finds, so that a collar whose background is wrong passes that test.
 module rxbb_sram_core #(
   parameter int WORDS = 256,
   parameter int BITS = 32,
@@ -86,7 +87,7 @@ module rxbb_sram_core #(
 
   function automatic int fault();
     if (!faults_on || !a_bist_en) return -1;
-    if (tests == EVERY_TEST) return 0;
+    if (tests == EVERY_TEST) return 5;
     if (!chosen || tests < FIRST_TEST || tests > FIRST_TEST + 4) return -1;
     return tests - FIRST_TEST;
   endfunction
@@ -99,6 +100,11 @@ module rxbb_sram_core #(
   function automatic logic [BITS-1:0] cells(logic [BITS-1:0] data);
     if (fault() == 0) data[STUCK_ZERO_BIT] = 1'b0;
     if (fault() == 1) data[STUCK_ONE_BIT] = 1'b1;
+    return data;
+  endfunction
+
+  function automatic logic [BITS-1:0] pattern(logic [ADDR_BITS-1:0] address, logic [BITS-1:0] data);
+    if (fault() == 5 && address == ADDR_BITS'(HIGH_ADDRESS) && data === '1) data[0] = 1'b0;
     return data;
   endfunction
 
@@ -117,7 +123,7 @@ module rxbb_sram_core #(
     int coupled;
     address = decode(a_sel_addr);
     if (a_sel_men === 1'b1 && a_sel_wen === 1'b1) begin
-      word = cells((memory[address] & ~a_sel_bm) | (a_sel_din & a_sel_bm));
+      word = pattern(address, cells((memory[address] & ~a_sel_bm) | (a_sel_din & a_sel_bm)));
       coupled = victim(address, memory[address], word);
       memory[address] <= word;
       if (coupled >= 0) memory[coupled][COUPLING_BIT] <= 1'b1;
@@ -133,7 +139,7 @@ module rxbb_sram_core #(
     int coupled;
     address = decode(b_sel_addr);
     if (b_sel_men === 1'b1 && b_sel_wen === 1'b1) begin
-      word = cells((memory[address] & ~b_sel_bm) | (b_sel_din & b_sel_bm));
+      word = pattern(address, cells((memory[address] & ~b_sel_bm) | (b_sel_din & b_sel_bm)));
       coupled = victim(address, memory[address], word);
       memory[address] <= word;
       if (coupled >= 0) memory[coupled][COUPLING_BIT] <= 1'b1;
