@@ -1307,9 +1307,8 @@ module rxbb_tb;
 
   // register map, then a quiet stretch
   task automatic test_idle();
-    logic [15:0] read_only [13] = '{ADDR_ID, ADDR_STATUS, ADDR_TIME, ADDR_PENDING_LO, ADDR_PENDING_HI, ADDR_NB_DROPS,
-                                    ADDR_CIR_STATUS, ADDR_RES_WRITE, ADDR_RES_READ, ADDR_RES_COUNT, ADDR_RES_LOST,
-                                    ADDR_MBIST_STATUS, ADDR_MBIST_FAIL};
+    logic [15:0] read_only [11] = '{ADDR_ID, ADDR_STATUS, ADDR_TIME, ADDR_PENDING_LO, ADDR_PENDING_HI, ADDR_NB_DROPS,
+                                    ADDR_CIR_STATUS, ADDR_RES_WRITE, ADDR_RES_READ, ADDR_RES_COUNT, ADDR_RES_LOST};
     logic [15:0] unmapped [12] = '{16'h000c, 16'h0010, 16'h00fc, 16'h013c, 16'h0200, 16'h0ffc, 16'h1800, 16'h1ffc,
                                    16'h4400, 16'h4ffc, 16'h8000, 16'hfffc};
     logic [15:0] memories [7] = '{16'h1000, 16'h17fc, 16'h2000, 16'h25f8, 16'h3ffc, 16'h4000, 16'h43fc};
@@ -1333,9 +1332,6 @@ module rxbb_tb;
     expect_read(ADDR_RES_COUNT, 32'h1ff, 32'h0, "RES_COUNT after reset");
     expect_read(ADDR_RES_POP, 32'hffffffff, 32'h0, "RES_POP");
     expect_read(ADDR_RES_LOST, 32'hff, 32'h0, "RES_LOST after reset");
-    expect_read(ADDR_MBIST_CTRL, 32'hffffffff, 32'h0, "MBIST_CTRL");
-    expect_read(ADDR_MBIST_STATUS, 32'hffffffff, 32'h0, "MBIST_STATUS after reset");
-    expect_read(ADDR_MBIST_FAIL, 32'hffffffff, 32'h0, "MBIST_FAIL after reset");
     check_time_register();
 
     // byte strobes
@@ -1396,6 +1392,13 @@ module rxbb_tb;
     expect_read(ADDR_RES_COUNT, 32'h1ff, 32'h0, "RES_COUNT after the idle stretch");
     expect_read(ADDR_CIR_STATUS, 32'hc, 32'h0, "CIR_STATUS after the idle stretch");
     check_time_register();
+
+    // self-test registers, after the stretch so that its times stay those of earlier releases
+    expect_read(ADDR_MBIST_CTRL, 32'hffffffff, 32'h0, "MBIST_CTRL");
+    expect_read(ADDR_MBIST_STATUS, 32'hffffffff, 32'h0, "MBIST_STATUS after reset");
+    expect_read(ADDR_MBIST_FAIL, 32'hffffffff, 32'h0, "MBIST_FAIL after reset");
+    expect_slverr(1, ADDR_MBIST_STATUS);
+    expect_slverr(1, ADDR_MBIST_FAIL);
     finish_test(100);
   endtask
 
