@@ -68,7 +68,12 @@
       "+test=reset_apb",
       "+test=collide",
       "+test=offsets",
-      "+test=ring"
+      "+test=ring",
+      "+test=gain",
+      "+test=gain_reset",
+      "+test=mbist",
+      "+test=mbist_faults +mbist_faults",
+      "+test=mbist_reset"
     ],
     "timescale": "1ns/1ps"
   },
