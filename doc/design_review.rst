@@ -195,11 +195,11 @@ commit that this file belongs to.
        functional ``MEN`` while ``BIST_EN`` falls, and a result made from
        noise raises ``irq``.
      - high
-     - Every anchor's valid bit is cleared when the test takes the memories,
-       the scheduler dispatches no window and touches no context while the
-       test runs, and each collar holds its macro's functional ``MEN`` low
-       from the first guard cycle before ``BIST_EN`` rises to the last one
-       after it falls.
+     - The test takes the memories only while no anchor is valid and the
+       receive buffer and command pipeline are empty, so the scheduler has
+       nothing to dispatch and reads no context while the test runs, and each
+       collar holds its macro's functional ``MEN`` low from the first guard
+       cycle before ``BIST_EN`` rises to the last one after it falls.
      - Testbench run ``mbist`` (a window with a result checked against the
        model after a test) and the macro models' pin rules (functional
        ``MEN`` low while ``BIST_EN`` is high) in every run.

@@ -113,9 +113,13 @@ accepted, discarded and counted in ``NB_DROPS``. A word with a sample phase of
 6 or 7 is accepted, discarded and counted in the same way.
 
 ``nb_ready`` is low while the main domain is in reset and rises after the edge
-with T = 0. It is high whenever the two-word receive buffer has room. The
-scheduler empties the buffer at no fixed rate, so ``nb_ready`` can fall between
-words sent back to back.
+with T = 0. It is registered and counts a word that may be transferred at the
+edge that sets it: after an edge at which it was high it stays high only if the
+two-word receive buffer is then empty, and after an edge at which it was low it
+rises if the buffer then holds at most one word. The scheduler empties the
+buffer at no fixed rate, so ``nb_ready`` can fall for an edge or more between
+words sent back to back. It is also low while a memory self-test is requested
+or running (section Memory self-test).
 
 NB estimate word:
 
@@ -190,8 +194,9 @@ that the write is still held.
 
 In releases 1.0 and 1.1, ``fe_gain`` takes a write at once, also while
 ``fe_rx_en`` is high, so a write during a window changes the gain in the middle
-of its fold. The register map, reset values and read path are the same in
-every release.
+of its fold. Release 1.2 holds the write as above by a change in metal, and
+release 2.0 does so in the RTL. The register map, reset values and read path
+of ``FE_GAIN`` are the same in every release.
 
 ``adc_valid`` low at an edge from T_start to T_last counts as six samples of
 zero and sets the result's GAP bit, even where the edge carries only part of the
@@ -339,8 +344,9 @@ A word transferred at an edge at which ``nb_ready`` was still high is kept. It
 reaches the scheduler during the first step and makes the request refused, and
 its estimate stays pending and is served as usual. No word is lost.
 
-When the test starts it clears the valid bit of every anchor, so no estimate
-received before the test is served after it. While it runs:
+A test starts only while no anchor is valid (pending) and no word waits in the
+receive buffer, so no estimate received before the test is served after it.
+While it runs:
 
 * ``nb_ready`` is low, no window is dispatched and no context is read or
   written, so ``fe_rx_en`` stays low;
