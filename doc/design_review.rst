@@ -202,7 +202,8 @@ commit that this file belongs to.
        cycle before ``BIST_EN`` rises to the last one after it falls.
      - Testbench run ``mbist`` (a window with a result checked against the
        model after a test) and the macro models' pin rules (functional
-       ``MEN`` low while ``BIST_EN`` is high) in every run.
+       ``MEN`` low while ``BIST_EN`` is high) in every run; both pass on the
+       RTL of release 2.0.
    * - R18
      - ``nb_ready`` is registered, so a word can be accepted at the edge after
        the start decision, stored during the test, overwritten and dropped.
@@ -213,7 +214,8 @@ commit that this file belongs to.
      - Testbench run ``mbist``: an estimate offered at a swept time around
        the start, with at least one word transferred at the edge at which
        ``nb_ready`` falls, which must end with the start refused and the
-       estimate pending and served.
+       estimate pending and served; passes, and the run fails if the race is
+       never hit.
    * - R19
      - The planted bug "a descending element run ascending" cannot be caught
        by stuck-at faults alone, so its ``[[fault]]`` entry survives.
@@ -223,7 +225,9 @@ commit that this file belongs to.
        address.
      - Testbench run ``mbist_faults`` (every injected fault in one macro of
        each kind sets that macro's fail bit alone) and the ``[[fault]]``
-       entries of both sign-off configurations.
+       entries of both sign-off configurations; sign-off's faults check
+       catches both planted bugs, the ascending one at the four coupling
+       faults with a lower victim.
    * - R20
      - Testing all four CIR macros at once draws about 85 mW/mm2 in the
        south-east, above the fold column's 62 mW/mm2 that the unchanged grid
@@ -235,7 +239,9 @@ commit that this file belongs to.
        the final layouts.
      - The project's IR script at each group's activity (``make ir-groups``)
        against 3% per rail, and the test's power against the sustained
-       workload's.
+       workload's: at most 0.148% and 58.5 mW on release 1.1's layouts (run
+       17), at most 0.095% on the base's trial layout of release 2.0 (run
+       18).
    * - R21
      - ``BIST_EN`` changes beside memory accesses in scan shift, where the
        scanned register takes random data, and at a main-domain reset that
@@ -246,7 +252,8 @@ commit that this file belongs to.
        reset edge and ``BIST_EN`` two edges later.
      - Testbench run ``mbist_reset`` (a main-domain reset in mid-test, with
        the macro models checking that no access lies within two edges of a
-       change of ``BIST_EN``) and the scan shift simulation.
+       change of ``BIST_EN``), which passes, and the scan shift simulation,
+       not yet run on a layout of release 2.0.
    * - S1
      - Port budgets leave out the clock insertion delay, and the reference
        clock of the budgets is not defined.

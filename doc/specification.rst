@@ -758,6 +758,12 @@ standard cells of 1.827 mm2, 55.3% of the core with the macros, and passes
 sign-off; with the spares and the repair on both Liberty revisions, run 12
 holds 106,138 cells of 1.900 mm2, 56.5%.
 
+Release 2.0 keeps this outline, the macro places and the power grid. Its RTL,
+with the memory self-test, is frozen at commit 55a4a43, after trial layouts of
+both revisions met setup at global route and before the ECO (run 18): the
+base holds 112,257 standard cells of 2.012 mm2 after routing, 58% of the core
+with the macros, and the narrow revision 113,290 cells, 65%.
+
 Narrow revision
 ~~~~~~~~~~~~~~~
 

@@ -71,6 +71,10 @@ Run    Commit or state             Stage        WNS ns   TNS ns    Hold ns  Over
 16     c9e3bc6, base               slack        +0.327   0         +0.039   8,156 (0)       0    1,923,632  57%
 16     c9e3bc6, narrow             placement    -1.120   -101.51   n/a      n/r             n/r  n/r        n/r
 16     c9e3bc6, narrow             slack        +0.234   0         +0.069   19,117 (0)      0    1,966,060  64%
+18     55a4a43, base               global rt.   +0.10    0         n/r      10,809 (0)      n/r  n/r        n/r
+18     55a4a43, base               slack        +0.500   0         +0.070   10,809 (0)      0    2,012,034  58%
+18     55a4a43, narrow             global rt.   +0.20    0         n/r      13,268 (0)      n/r  n/r        n/r
+18     55a4a43, narrow             slack        +0.184   0         +0.071   13,268 (0)      0    2,026,492  65%
 =====  ==========================  ===========  =======  ========  =======  ==============  ===  =========  ====
 
 The rows of runs 02 to 04 ran on the working tree of this folder's flow
@@ -97,3 +101,8 @@ its four corners, reads -0.31 ns (base) and -1.20 ns (narrow) for commit
 c9e3bc6. Its slack rows are sign-off's ``slack`` check alone on the routed
 layout before any ECO, on working trees of the commits named for trials 1 and
 2. No ECO or whole sign-off run was made in run 16.
+
+Run 18's global-route rows are the flow's own report after the route's repair,
+over its four corners, and its slack rows sign-off's ``slack`` check alone on
+the routed layout before the ECO, on working trees of the integration branch
+whose RTL is commit 55a4a43.
