@@ -127,14 +127,34 @@ activity and are not counted. The macros' accesses are set on their
 functional pins, since the Liberty gives the BIST clock the same access
 energies.
 
+Clock tree and the project's checks
+-----------------------------------
+
+``make clock-check`` on both final layouts, after the ECO, at the slow
+corner::
+
+   base     slow   clk       17123     2.817     2.641     2.518   0.299
+   narrow   slow   clk       17123     2.695     2.421     2.332   0.362
+
+Both meet the specification's skew and insertion limits and the SRAM clock
+lead (``clock_check: all limits met``). The narrow revision's mean arrival is
+0.220 ns earlier than the base's, outside the 0.10 ns that the specification
+allows; on release 1.x's netlist with run 16's flow it was 0.619 ns later, so
+the difference follows the placement and is not yet held by the flow.
+
+On the base, ``make reset-check reset-check-final scan-check`` passed: every
+output known from cycle -37 on the RTL and the synthesized netlist and from
+cycle -36 on the final netlist, and the shift through 16 chains of 16,883
+flops of the placed netlist (1,378 shift edges), the test registers among
+them. ``make equiv`` proved the base's final netlist equal to the RTL.
+
 Not run or open
 ---------------
 
 * The adjusted global-route overflow above is not zero.
-* The narrow revision's clock arrives 0.619 ns later than the base's at the
-  slow corner (run 16), against the specification's 0.10 ns.
-* No whole sign-off run, hand-off, kit-Liberty timing, scan shift simulation
-  or four-state reset check on these layouts; the function checks ran on the
-  RTL and the synthesized netlist only through sign-off's bench, mutants,
-  coverage and faults (all passing) and ``make equiv`` on the base's final
-  netlist (equivalent).
+* The narrow revision's clock arrives 0.220 ns earlier than the base's at the
+  slow corner, against the specification's 0.10 ns.
+* No whole sign-off run, hand-off or kit-Liberty timing on these layouts, no
+  scan shift simulation of a final netlist, and no reset or scan check of the
+  narrow revision. The function checks ran on the RTL through sign-off's
+  bench, mutants, coverage and faults, all passing.
