@@ -11,7 +11,10 @@ as measured comes from release 1.2, the layouts that ``make release`` built
 from a clean checkout of commit 4c4fd1a, and from their whole sign-off runs
 (run 15); where release 1.2 left a figure of release 1.1 unchanged, runs 12
 and 13 measured it first. The other figures follow from the flow's settings
-and hold for every layout of the frozen outlines.
+and hold for every layout of the frozen outlines. These notes describe the
+hand-off of release 1.2. Release 2.0, whose RTL main now holds, keeps every
+pin, the outlines and the grid, and adds the memory self-test and its
+registers (interface, section Memory self-test); it has no hand-off yet.
 
 Outline
 -------
@@ -342,7 +345,10 @@ taken from an extraction with the fill in.
 Memory test
 -----------
 
-Nothing in the block tests its SRAMs in production. Every macro's BIST inputs
+In releases 1.0 to 1.2 nothing in the block tests its SRAMs in production.
+Release 2.0 adds a self-test of all 19 macros, started over APB (interface,
+section Memory self-test), and this section will describe it with the 2.0
+hand-off. In releases 1.0 to 1.2, every macro's BIST inputs
 are tied inactive in its wrapper, and no macro can be written from APB. The
 memories differ in what the chip can reach:
 
