@@ -146,7 +146,72 @@ On the base, ``make reset-check reset-check-final scan-check`` passed: every
 output known from cycle -37 on the RTL and the synthesized netlist and from
 cycle -36 on the final netlist, and the shift through 16 chains of 16,883
 flops of the placed netlist (1,378 shift edges), the test registers among
-them. ``make equiv`` proved the base's final netlist equal to the RTL.
+them. ``make equiv`` proved the base's final netlist equal to the RTL. On the
+narrow revision, ``make reset-check-final scan-check`` passed on its final
+netlist after the ECO (outputs known from cycle -36, 16 chains, 1,378 shift
+edges).
+
+Whole sign-off runs
+-------------------
+
+``signoff run signoff/rxbb.toml -D variant=base`` on the base's trial layout
+after the ECO, from the integration branch's working tree, passed 30 checks,
+the function (bench, gate-level runs on both netlists with the bench's own
+macro models, mutants, coverage and the faults check), equivalence,
+crossings, timing at every corner, the grid, IR drop, DRC and LVS among them,
+and failed only ``record``, whose figures are release 1.x's::
+
+   figures: synth_cells=84009 cell_area_um2=2.012e+06 wire_length_um=8.0383e+06 power_mw=117.81 setup_slack_ns=0.48722 hold_slack_ns=0.097326
+   FAIL  record       12 of 18 items passed, 0 s
+           fail setup_slack_ns: 0.48722, recorded as 0.24104 (within 0.12)
+           fail synth_cells: 84009, recorded as 81103 (within 1.62e+03)
+   SIGNOFF FAIL rxbb-base (not signed off): 30 passed; failed: record; not applicable: frozen, rebuilt, levels
+
+The same run of ``signoff/rxbb_narrow.toml`` on the narrow revision's trial
+layout passed 31 checks, its ``frozen`` check against the base's final
+layout among them, and failed only ``record``::
+
+   figures: synth_cells=84009 cell_area_um2=2.0265e+06 wire_length_um=7.8501e+06 power_mw=118.53 setup_slack_ns=0.27119 hold_slack_ns=0.10194
+   SIGNOFF FAIL rxbb-narrow (not signed off): 31 passed; failed: record; not applicable: rebuilt, levels
+
+The record is renewed by the sign-off run of release 2.0 on a clean checkout,
+not by this trial.
+
+Kit Liberty and the project's timing script
+-------------------------------------------
+
+``make kit-timing`` on each final layout with sign-off's parasitics, in
+``func``::
+
+   revision  corner   base setup  base hold   narrow setup  narrow hold
+   0.1.4     slow      0.3269      0.1444      0.0930        0.1465
+   0.1.4     fast      2.1153      0.0520      2.1806        0.0921
+   0.1.3     slow      0.4871      0.1598      0.2709        0.1599
+   0.1.3     fast      2.1476      0.0973      2.2164        0.1022
+
+With the kit's Liberty the base keeps +0.327 ns of setup at the slow corner,
+above the aim of +0.10 ns, and the narrow revision +0.093 ns, just under it,
+on the CIR store's newest-slot register into the detector's magnitude
+(``u_cir.newest_slot[1]`` to ``u_fpd.absolute_q[22]``). With the flow's
+Liberty the script's worst setup and hold equal sign-off's on the worst path,
+an internal one in both revisions (base +0.4871 against +0.48722 ns, narrow
++0.2709 against +0.27119 ns).
+
+Release 1.2's 0.18 ns disagreement on the ``fe_gain[0]`` output was traced on
+run 15's base change layout and parasitics, with the script's inputs: the
+script reads +0.1300 ns and sign-off +0.311 ns, on the same data path (arrival
+4.9824 and 4.9823 ns). The difference is the reference of the output budget.
+The constraints take the register nearest the mean ``clk`` arrival as the
+reference pin. Each session picked its own register (``u_corr.drain_base[6]``
+in the script's, ``u_corr.g_lag[20].u_lag.sum_i[9]`` in sign-off's), both at
+the mean arrival of 2.346 ns. The script times that pin as a capture clock,
+with the early derate and the common path's credit (2.2283 + 0.0545 ns, 2.2283
+being 0.95 x 2.3456), and sign-off with the late derate and no credit (2.4638
+ns, 1.05 x 2.3465), which makes 0.181 ns. Every port budget is affected in the
+same way, by about a tenth of the insertion delay less the credit, so the
+script reads the port paths that much worse than sign-off; internal paths
+agree. Holding the script to sign-off within 0.02 ns on the worst 100
+endpoints needs the same reference in both, which is not done yet.
 
 Not run or open
 ---------------
@@ -154,7 +219,7 @@ Not run or open
 * The adjusted global-route overflow above is not zero.
 * The narrow revision's clock arrives 0.220 ns earlier than the base's at the
   slow corner, against the specification's 0.10 ns.
-* No whole sign-off run, hand-off or kit-Liberty timing on these layouts, no
-  scan shift simulation of a final netlist, and no reset or scan check of the
-  narrow revision. The function checks ran on the RTL through sign-off's
-  bench, mutants, coverage and faults, all passing.
+* No hand-off, no sign-off run on a clean checkout, and the record of sign-off
+  figures is still release 1.x's.
+* The narrow revision's setup with the kit's Liberty (+0.093 ns) is under the
+  aim of +0.10 ns.
