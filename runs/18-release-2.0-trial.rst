@@ -147,8 +147,8 @@ tree, to the base's mean arrival as the flow's estimate measures it (3.070 ns
 with the late derate). One ``sg13g2_dlygate4sd2_1`` moved the narrow mean at
 the final layout to 2.756 ns, 0.115 ns after the base's, but its longest
 insertion to 3.242 ns, over the specification's 3.0 ns, its skew to 0.580 ns
-and its setup before the ECO to -0.092 ns, because the repair after the tree
-rebalanced around the later root. It was not kept.
+and its setup before the ECO to -0.092 ns; why the longest insertion grew by
+more than the mean was not traced. It was not kept.
 
 On the base, ``make reset-check reset-check-final scan-check`` passed: every
 output known from cycle -37 on the RTL and the synthesized netlist and from
