@@ -127,6 +127,12 @@ $(FINAL_DIR)/$(TOP).gds: $(FINAL_DIR)/$(TOP).def
 
 # last repairs on the routed layout against sign-off's parasitics, then its report and gds in place of final's
 ECO_SPEF_DIR ?= build/signoff/$(VARIANT)/pre-eco/parasitics
+
+# the base's mean clk arrival as its eco measures it (slow corner, late derate, sign-off's parasitics before
+# the eco), in run 19. the narrow revision's tree is padded at its root to it, and its clock check holds the
+# two revisions' final layouts within the specification's 0.10 ns.
+ECO_CLOCK_MEAN := $(if $(filter narrow,$(VARIANT)),2.996)
+
 eco: $(FINAL_DIR)/$(TOP).gds flow/eco.tcl
 	mkdir -p $(ECO_RESULTS)
 	cp $(RESULTS)/6_final.sdc $(ECO_RESULTS)/6_1_fill.sdc
@@ -136,7 +142,7 @@ eco: $(FINAL_DIR)/$(TOP).gds flow/eco.tcl
 	ECO_SLOW_LIBS="$(CELL_SLOW_LIB) $(MACRO_SLOW_LIBS)" \
 	ECO_FAST_LIBS="$(CELL_FAST_LIB) $(MACRO_FAST_LIBS)" \
 	ECO_KIT_SLOW_LIBS="$(KIT_CELL_SLOW_LIB) $(MACRO_SLOW_LIBS)" \
-	ECO_KIT_FAST_LIBS="$(KIT_CELL_FAST_LIB) $(MACRO_FAST_LIBS)" \
+	ECO_KIT_FAST_LIBS="$(KIT_CELL_FAST_LIB) $(MACRO_FAST_LIBS)" ECO_CLOCK_MEAN=$(ECO_CLOCK_MEAN) \
 	  $(call run_router,flow/eco.tcl,$(ECO_RESULTS)/eco.log)
 	$(TIME) $(PNR_MAKE) FLOW_VARIANT=eco do-6_report do-gds
 	cp $(ECO_RESULTS)/6_final.def $(FINAL_DIR)/$(TOP).def
@@ -258,13 +264,15 @@ KIT_TIMING_LIBS_kit_slow = $(KIT_CELL_SLOW_LIB) $(MACRO_SLOW_LIBS)
 KIT_TIMING_LIBS_kit_fast = $(KIT_CELL_FAST_LIB) $(MACRO_FAST_LIBS)
 KIT_TIMING_LIBS_platform_slow = $(CELL_SLOW_LIB) $(MACRO_SLOW_LIBS)
 KIT_TIMING_LIBS_platform_fast = $(CELL_FAST_LIB) $(MACRO_FAST_LIBS)
-KIT_TIMING_ENV = KIT_TIMING_DB=$(HANDOFF_DB) KIT_TIMING_LIBS="$(KIT_TIMING_LIBS_$(1)_$(2))"
-KIT_TIMING_CHECK = $(ROUTER) -exit -no_init -threads $(THREADS) scripts/kit_timing.tcl
+KIT_TIMING_ENV = KIT_TIMING_DEF=$(FINAL_DIR)/$(TOP).def KIT_TIMING_LEFS="$(CHECK_LEFS)" KIT_TIMING_LIBS="$(KIT_TIMING_LIBS_$(1)_$(2))"
+# sign-off's timer, since the router's times the reference register of a port budget otherwise (tools/README.rst)
+KIT_TIMING_CHECK = openroad -exit -no_init -threads $(THREADS) scripts/kit_timing.tcl
 KIT_TIMING_ROW = %-9s %-6s %-5s %10s %10s\n
 
 define kit_timing_run
 	$(call KIT_TIMING_ENV,$(1),$(3)) KIT_TIMING_SPEF=$(HANDOFF_SPEF_$(3)) KIT_TIMING_SDC=constraints/rxbb_$(2).sdc \
-	  KIT_TIMING_RESULT=$(KIT_TIMING)/$(1)_$(2)_$(3).figures $(KIT_TIMING_CHECK) > $(KIT_TIMING)/$(1)_$(2)_$(3).log 2>&1 \
+	  KIT_TIMING_RESULT=$(KIT_TIMING)/$(1)_$(2)_$(3).figures KIT_TIMING_ENDPOINTS=$(KIT_TIMING)/$(1)_$(2)_$(3).endpoints \
+	  $(KIT_TIMING_CHECK) > $(KIT_TIMING)/$(1)_$(2)_$(3).log 2>&1 \
 	  || echo "$(1) $(2) $(3)" >> $(KIT_TIMING)/failed
 	sed -n '/^kit-timing: \|^worst /p' $(KIT_TIMING)/$(1)_$(2)_$(3).log
 
@@ -288,6 +296,30 @@ kit-timing:
 	  while read set mode corner; do \
 	    echo "kit-timing: FAIL: $$set cells, $$mode, $$corner: see $(KIT_TIMING)/$${set}_$${mode}_$${corner}.log"; \
 	  done < $(KIT_TIMING)/failed; exit 1; fi
+
+# the script against sign-off's run on the same liberty and parasitics: setup at the slow corner and hold at
+# the fast one, in func, on the script's worst 100 endpoints of each
+.PHONY: timing-agree timing-agree-bad
+SIGNOFF_TIMING = $(SIGNOFF_OUT)/whole/timing/func
+TIMING_AGREE = python3 scripts/timing_agree.py $(VARIANT)
+timing-agree:
+	$(TIMING_AGREE) $(KIT_TIMING)/platform_func_slow.endpoints $(KIT_TIMING)/platform_func_fast.endpoints \
+	  $(SIGNOFF_TIMING)/slow_1p08V_125C/sta.tsv $(SIGNOFF_TIMING)/fast_1p32V_m40C/sta.tsv
+
+# the comparison must fail on a table with one worst slack moved by 0.05 ns, on a line it cannot read and on a
+# missing table
+TIMING_AGREE_BAD := $(KIT_TIMING)/agree_bad
+timing-agree-bad:
+	mkdir -p $(TIMING_AGREE_BAD)
+	awk 'NR == 1 {print $$1, $$2 + 0.05, $$3; next} {print}' $(KIT_TIMING)/platform_func_slow.endpoints > $(TIMING_AGREE_BAD)/moved.endpoints
+	$(call expect_fail,$(TIMING_AGREE) $(TIMING_AGREE_BAD)/moved.endpoints $(KIT_TIMING)/platform_func_fast.endpoints \
+	  $(SIGNOFF_TIMING)/slow_1p08V_125C/sta.tsv $(SIGNOFF_TIMING)/fast_1p32V_m40C/sta.tsv,timing-agree-moved,FAIL: setup: .* script)
+	sed '1s/ [^ ]*$$//' $(KIT_TIMING)/platform_func_slow.endpoints > $(TIMING_AGREE_BAD)/garbled.endpoints
+	$(call expect_fail,$(TIMING_AGREE) $(TIMING_AGREE_BAD)/garbled.endpoints $(KIT_TIMING)/platform_func_fast.endpoints \
+	  $(SIGNOFF_TIMING)/slow_1p08V_125C/sta.tsv $(SIGNOFF_TIMING)/fast_1p32V_m40C/sta.tsv,timing-agree-garbled,FAIL: .*line 1 not understood)
+	$(call expect_fail,$(TIMING_AGREE) $(KIT_TIMING)/platform_func_slow.endpoints $(KIT_TIMING)/platform_func_fast.endpoints \
+	  $(TIMING_AGREE_BAD)/missing.tsv $(SIGNOFF_TIMING)/fast_1p32V_m40C/sta.tsv,timing-agree-missing,FAIL: cannot read)
+	echo "timing-agree-bad: all three bad inputs failed"
 
 # the check must fail on a clock period cut until setup misses, on a port name that the design lacks, and on
 # missing parasitics. each sed edits copies of both constraint files and must change at least one.
@@ -420,8 +452,12 @@ CLOCK_ENV = CLOCK_SDC=$(FUNC_SDC) CLOCK_LEFS="$(CHECK_LEFS)" CLOCK_RC=$(FLOW_HOM
 	CLOCK_FAST_LIBS="$(CELL_FAST_LIB) $(MACRO_FAST_LIBS)"
 CLOCK_CHECK = openroad -no_init -exit -threads $(THREADS) scripts/clock_check.tcl
 
+# the narrow revision's mean arrival is held to the base's, as the base's own check reported it
+CLOCK_REPORT := $(BUILD)/clock_check.txt
+CLOCK_BASE_REPORT := $(if $(filter narrow,$(VARIANT)),build/base/clock_check.txt)
 clock-check: $(FINAL_DIR)/$(TOP).def
-	$(CLOCK_ENV) CLOCK_DEF=$(FINAL_DIR)/$(TOP).def CLOCK_SPEF=$(FINAL_DIR)/$(TOP).spef $(CLOCK_CHECK)
+	$(CLOCK_ENV) CLOCK_DEF=$(FINAL_DIR)/$(TOP).def CLOCK_SPEF=$(FINAL_DIR)/$(TOP).spef CLOCK_BASE_REPORT=$(CLOCK_BASE_REPORT) \
+	  $(CLOCK_CHECK) > $(CLOCK_REPORT) 2>&1; status=$$?; cat $(CLOCK_REPORT); exit $$status
 
 clock-check-cts: $(CTS_DEF)
 	$(CLOCK_ENV) CLOCK_DEF=$(CTS_DEF) $(CLOCK_CHECK)
@@ -439,6 +475,19 @@ clock-check-bad: $(CTS_DEF)
 	  cat $(CLOCK_BAD)/missing.out; echo "clock-check-bad: ran on a netlist without its SPEF"; exit 1; fi
 	grep 'FAIL: a netlist needs CLOCK_SPEF' $(CLOCK_BAD)/missing.out
 	echo "clock-check-bad: both bad inputs failed"
+
+# the narrow revision's check must fail against a base report whose mean is 0.5 ns later, and against one
+# without its slow line
+.PHONY: clock-check-base-bad
+clock-check-base-bad: $(FINAL_DIR)/$(TOP).def
+	mkdir -p $(CLOCK_BAD)
+	awk '$$1 == "slow" && $$2 == "clk" {$$5 = sprintf("%.3f", $$5 + 0.5)} {print}' build/base/clock_check.txt > $(CLOCK_BAD)/later.txt
+	$(call expect_fail,$(CLOCK_ENV) CLOCK_DEF=$(FINAL_DIR)/$(TOP).def CLOCK_SPEF=$(FINAL_DIR)/$(TOP).spef \
+	  CLOCK_BASE_REPORT=$(CLOCK_BAD)/later.txt $(CLOCK_CHECK),clock-check-later,FAIL: clk mean arrival .* apart from the base)
+	grep -v '^slow ' build/base/clock_check.txt > $(CLOCK_BAD)/garbled.txt
+	$(call expect_fail,$(CLOCK_ENV) CLOCK_DEF=$(FINAL_DIR)/$(TOP).def CLOCK_SPEF=$(FINAL_DIR)/$(TOP).spef \
+	  CLOCK_BASE_REPORT=$(CLOCK_BAD)/garbled.txt $(CLOCK_CHECK),clock-check-garbled,FAIL: no slow clk line)
+	echo "clock-check-base-bad: both bad reports failed"
 
 # picture of the placed layout
 PICTURE := $(BUILD)/placed.png
@@ -583,10 +632,10 @@ ci-narrow: ci-place
 # SIGNOFF_ARGS=--release holds the runs to the release bars.
 SIGNOFF_RECORD ?=
 SIGNOFF_ARGS ?= $(SIGNOFF_RECORD)
-REVISION_CHECKS = check check-pins-bad clock-check reset-check reset-check-final scan-check idle-ratio equiv kit-timing \
-	congestion-report
+REVISION_CHECKS = check check-pins-bad clock-check reset-check reset-check-final scan-check idle-ratio ir-groups ir-groups-bad \
+	equiv kit-timing timing-agree timing-agree-bad congestion-report
 ifeq ($(VARIANT),narrow)
-REVISION_CHECKS += narrow-check equiv-base
+REVISION_CHECKS += narrow-check equiv-base clock-check-base-bad
 endif
 
 # the narrow revision against the base's final netlist

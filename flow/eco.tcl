@@ -31,8 +31,9 @@ foreach {corner spef} [list slow $::env(ECO_SPEF_SLOW) fast $::env(ECO_SPEF_FAST
 }
 
 # the margins cover the difference between the flow's extraction and sign-off's. setup is repaired to
-# 0.12 ns, because the kit's cell liberty, which chip integration reads, is aimed at 0.10 ns
-set ::setup_margin 0.12
+# 0.15 ns, because the kit's cell liberty, which chip integration reads, is aimed at 0.10 ns, and on the
+# narrow trial layout the final extraction read 0.03 ns less than this session's view
+set ::setup_margin 0.15
 set ::hold_margin 0.05
 proc misses {} {
   set setup [sta::time_sta_ui [sta::worst_slack_cmd max]]
@@ -42,7 +43,45 @@ proc misses {} {
   return [expr {$setup < $::setup_margin || $hold < $::hold_margin || $electrical > 0}]
 }
 
-if {![misses]} {
+# mean clk arrival at the flops, slow corner, late derate
+proc clk_mean_arrival {} {
+  sta::worst_slack_cmd max
+  set sum 0.0
+  set count 0
+  foreach pin [all_registers -edge_triggered -clock_pins] {
+    if {[[[sta::sta_to_db_inst [$pin instance]] getMaster] isBlock]} continue
+    foreach vertex [$pin vertices] {
+      set paths [$vertex path_iterator rise max]
+      while {[$paths has_next]} {
+        set path [$paths next]
+        if {[regexp {^\S+ slow \S+ clk \^ \(clock prop\)} [$path tag]]} {
+          set sum [expr {$sum + [sta::time_sta_ui [$path arrival]]}]
+          incr count
+        }
+      }
+      $paths finish
+    }
+  }
+  if {!$count} {
+    utl::error FLW 965 "no flop clocked by clk at the slow corner"
+  }
+  return [expr {$sum / $count}]
+}
+set mean [clk_mean_arrival]
+utl::info FLW 966 [format "mean clk arrival %.3f ns" $mean]
+
+# the narrow revision's smaller die gives a shorter tree. delay cells between the clk port and the root
+# buffer bring its mean arrival to the base's, so that the chip sees one clock latency for both revisions.
+set pad_target ""
+if {[info exists ::env(ECO_CLOCK_MEAN)] && $::env(ECO_CLOCK_MEAN) ne ""} {
+  set pad_target $::env(ECO_CLOCK_MEAN)
+  if {![string is double -strict $pad_target]} {
+    utl::error FLW 967 "ECO_CLOCK_MEAN is no time: '$pad_target'"
+  }
+}
+set pad_needed [expr {$pad_target ne "" && $pad_target - $mean > 0.05}]
+
+if {![misses] && !$pad_needed} {
   utl::info FLW 963 "nothing to repair"
   write_db $::env(ECO_OUT)
   exit
@@ -57,6 +96,35 @@ foreach inst [$block getInsts] {
 
 remove_fillers
 global_route -start_incremental
+
+# each pad takes the candidate that lands nearest the target
+if {$pad_needed} {
+  set db [ord::get_db]
+  set box [[$block findBTerm clk] getBBox]
+  set x [ord::dbu_to_microns [expr {([$box xMin] + [$box xMax]) / 2}]]
+  set y [expr {[ord::dbu_to_microns [$box yMax]] + 15}]
+  set candidates {sg13g2_buf_1 sg13g2_buf_2 sg13g2_dlygate4sd1_1 sg13g2_dlygate4sd2_1 sg13g2_dlygate4sd3_1}
+  set index 0
+  while {$pad_target - $mean > 0.05 && $index < 4} {
+    set inserted [insert_buffer -net [get_nets clk] -buffer_cell [lindex $candidates 0] -buffer_name clock_pad_$index \
+      -net_name clock_pad_net_$index -location [list $x [expr {$y + 5 * $index}]]]
+    set pad [sta::sta_to_db_inst $inserted]
+    set best ""
+    foreach cell $candidates {
+      $pad swapMaster [$db findMaster $cell]
+      set landed [clk_mean_arrival]
+      if {$best eq "" || abs($pad_target - $landed) < abs($pad_target - [lindex $best 1])} {
+        set best [list $cell $landed]
+      }
+    }
+    lassign $best cell mean
+    $pad swapMaster [$db findMaster $cell]
+    $pad setDoNotTouch 1
+    utl::info FLW 968 [format "%s at the clk root: mean arrival %.3f ns against the base's %.3f ns" $cell $mean $pad_target]
+    incr index
+  }
+}
+
 repair_design
 repair_timing -setup_margin $::setup_margin -hold_margin $::hold_margin -repair_tns 100
 

@@ -13,6 +13,7 @@ proc stop {text} {
 set insertion_limit 3.0
 set skew_limit 0.6
 set offset_limit 0.45
+set revision_limit 0.10
 
 # inputs: a DEF with its LEFs, or a netlist; parasitics from a SPEF, else estimated from the placement
 foreach name {CLOCK_SDC CLOCK_SLOW_LIBS CLOCK_FAST_LIBS CLOCK_LEFS} {
@@ -150,6 +151,36 @@ foreach corner {slow fast} {
     }
     if {$skew > $skew_limit} {
       fail [format "%s skew %.3f ns at %s, over %.1f ns" $clock $skew $corner $skew_limit]
+    }
+  }
+}
+
+# another revision's mean arrival, from its clock check's report, which this one must keep within the limit
+if {[info exists ::env(CLOCK_BASE_REPORT)] && $::env(CLOCK_BASE_REPORT) ne ""} {
+  set base_mean ""
+  if {[catch {
+    set file [open $::env(CLOCK_BASE_REPORT)]
+    set text [read $file]
+    close $file
+  } error]} {
+    fail "cannot read the base's report: $error"
+  } elseif {![regexp -line {^slow\s+clk\s+\d+\s+\S+\s+(\S+)\s+\S+\s+\S+$} $text -> base_mean] ||
+            ![string is double -strict $base_mean]} {
+    fail "no slow clk line in the base's report $::env(CLOCK_BASE_REPORT)"
+  } elseif {![dict exists $table slow]} {
+    fail "no slow arrivals to compare with the base's"
+  } else {
+    set times {}
+    foreach {clock time} [dict get $table slow] {
+      if {$clock eq "clk"} {
+        lappend times $time
+      }
+    }
+    set mean [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
+    set apart [expr {$mean - $base_mean}]
+    puts [format "clk mean arrival at slow %.3f ns, the base's %.3f ns, %+.3f ns apart" $mean $base_mean $apart]
+    if {abs($apart) > $revision_limit} {
+      fail [format "clk mean arrival %.3f ns apart from the base's, over %.2f ns" $apart $revision_limit]
     }
   }
 }

@@ -9,13 +9,13 @@ proc finite {value} {
 }
 
 # inputs
-foreach name {KIT_TIMING_DB KIT_TIMING_LIBS KIT_TIMING_SPEF KIT_TIMING_SDC KIT_TIMING_RESULT} {
+foreach name {KIT_TIMING_DEF KIT_TIMING_LEFS KIT_TIMING_LIBS KIT_TIMING_SPEF KIT_TIMING_SDC KIT_TIMING_RESULT} {
   if {![info exists ::env($name)] || [string trim $::env($name)] eq ""} {
     stop "$name is not set"
   }
 }
 set libs $::env(KIT_TIMING_LIBS)
-foreach file [concat $::env(KIT_TIMING_DB) $libs $::env(KIT_TIMING_SPEF) $::env(KIT_TIMING_SDC)] {
+foreach file [concat $::env(KIT_TIMING_DEF) $::env(KIT_TIMING_LEFS) $libs $::env(KIT_TIMING_SPEF) $::env(KIT_TIMING_SDC)] {
   if {![file isfile $file] || ![file readable $file] || [file size $file] == 0} {
     stop "cannot read $file"
   }
@@ -37,7 +37,10 @@ if {[catch {
     tee -variable text [list read_liberty $lib]
     append messages $text
   }
-  read_db $::env(KIT_TIMING_DB)
+  foreach lef $::env(KIT_TIMING_LEFS) {
+    read_lef $lef
+  }
+  read_def $::env(KIT_TIMING_DEF)
   tee -variable text [list read_spef $::env(KIT_TIMING_SPEF)]
   append messages $text
   set ::clock_tree_built 1
@@ -76,6 +79,31 @@ foreach {side delay} {setup max hold min} {
   dict set figures ${side}_tns $tns
   dict set figures ${side}_startpoint [get_full_name [get_property $path startpoint]]
   dict set figures ${side}_endpoint [get_full_name [get_property $path endpoint]]
+}
+
+# the worst 100 endpoints of each side, for comparison with sign-off's table
+if {[info exists ::env(KIT_TIMING_ENDPOINTS)] && $::env(KIT_TIMING_ENDPOINTS) ne ""} {
+  if {[catch {
+    set file [open $::env(KIT_TIMING_ENDPOINTS) w]
+    foreach {side delay} {setup max hold min} {
+      set worst [dict create]
+      foreach path [find_timing_paths -path_delay $delay -sort_by_slack -group_path_count 100 -endpoint_path_count 1] {
+        set slack [get_property $path slack]
+        set endpoint [string map {\\ {}} [get_full_name [get_property $path endpoint]]]
+        if {![finite $slack]} continue
+        if {![dict exists $worst $endpoint] || $slack < [dict get $worst $endpoint]} {
+          dict set worst $endpoint $slack
+        }
+      }
+      set ranked [lsort -real -index 1 [lmap {endpoint slack} $worst {list $endpoint $slack}]]
+      foreach entry [lrange $ranked 0 99] {
+        puts $file [format "%s %.6f %s" $side [lindex $entry 1] [lindex $entry 0]]
+      }
+    }
+    close $file
+  } error]} {
+    stop "cannot write $::env(KIT_TIMING_ENDPOINTS): $error"
+  }
 }
 
 puts "kit-timing: cells $revision, [file tail $::env(KIT_TIMING_SDC)], [file tail $::env(KIT_TIMING_SPEF)]"
