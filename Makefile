@@ -1,5 +1,6 @@
 TOP := rxbb
-THREADS := 8
+# layouts repeat exactly at a fixed thread count; release 2.0 was closed at six
+THREADS := 6
 VARIANT ?= base
 export FROZEN_OUTLINE ?= 1
 BUILD := build/$(VARIANT)
