@@ -651,10 +651,9 @@ signoff:
 	status=0; $(MAKE) VARIANT=base signoff-revision || status=1; \
 	  $(MAKE) VARIANT=narrow signoff-revision || status=1; exit $$status
 
-# a release: both revisions signed off to the release bars from a clean checkout, and their hand-off views.
-# SIGNOFF_RECORD=--record renews runs/signoff.csv in the same run.
+# a release: both revisions signed off to the release bars from a clean checkout, and their hand-off views
 release:
-	$(MAKE) signoff SIGNOFF_ARGS="--release $(SIGNOFF_RECORD)"
+	$(MAKE) signoff SIGNOFF_ARGS=--release
 	$(MAKE) VARIANT=base handoff handoff-sdc-check
 	$(MAKE) VARIANT=narrow handoff handoff-sdc-check
 
