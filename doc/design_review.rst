@@ -240,8 +240,8 @@ commit that this file belongs to.
      - The project's IR script at each group's activity (``make ir-groups``)
        against 3% per rail, and the test's power against the sustained
        workload's: at most 0.148% and 58.5 mW on release 1.1's layouts (run
-       17), at most 0.095% on the base's trial layout of release 2.0 (run
-       18).
+       17), at most 0.095% (base) and 0.104% (narrow) and 59.7 mW on the
+       final layouts of release 2.0, in its sign-off run (run 19).
    * - R21
      - ``BIST_EN`` changes beside memory accesses in scan shift, where the
        scanned register takes random data, and at a main-domain reset that
@@ -252,8 +252,9 @@ commit that this file belongs to.
        reset edge and ``BIST_EN`` two edges later.
      - Testbench run ``mbist_reset`` (a main-domain reset in mid-test, with
        the macro models checking that no access lies within two edges of a
-       change of ``BIST_EN``), which passes, and the scan shift simulation,
-       not yet run on a layout of release 2.0.
+       change of ``BIST_EN``), which passes, and the scan shift simulation
+       through all 16 chains on both final layouts of release 2.0 (run 19),
+       which passes.
    * - S1
      - Port budgets leave out the clock insertion delay, and the reference
        clock of the budgets is not defined.
@@ -264,9 +265,11 @@ commit that this file belongs to.
      - Sign-off ``clocks`` and ``sdc`` (budgets counted from the mean
        arrival, port registers within 0.19 ns of it in runs 09 and 10); the
        mean arrival per corner is in the integration notes. The narrow
-       revision's lay within 0.09 ns of the base's at every corner in run 10;
-       in run 13 its ``clk`` arrives 0.187 ns later at the slow corner, which
-       is open.
+       revision's lay within 0.09 ns of the base's at every corner in run 10
+       and 0.187 ns later at the slow corner in run 13. From release 2.0 the
+       ECO pads the narrow revision's root to the base's mean and the clock
+       check holds the two within 0.10 ns: 0.019 ns apart by sign-off and
+       0.033 ns by the clock check in run 19.
    * - S2
      - A window whose start has passed either blocks the receiver until the
        time base wraps or opens late at a wrong phase.

@@ -583,9 +583,18 @@ Ports. Port budgets count from the mean clock arrival at the block's
 registers, so the port reference clock is the block's own clock at its port
 registers, and the chip must deliver the neighbours' clock with the same
 latency. The mean arrival of each corner is handed to integration with each
-revision (integration notes), and the narrow revision is held to within 0.10
-ns of the base's figure. No check enforces it: runs 09 and 10 differed by
-0.086 ns, and runs 12 and 13 differ by 0.187 ns, which is open. Inside the block, the ADC inputs have 6.01 - 2.4 - 0.18 = 3.43 ns,
+revision (integration notes), and the narrow revision must be within 0.10 ns
+of the base's figure at the slow corner. The narrow revision's smaller die
+gives a shorter tree, 0.22 ns earlier than the base's on release 2.0's trial
+layouts. The ECO therefore measures the mean arrival on sign-off's parasitics
+and puts delay cells between the ``clk`` port and the root buffer of the
+narrow revision while its mean is more than 0.05 ns earlier than the base's
+figure, which the flow holds as a setting (``ECO_CLOCK_MEAN``). Each cell is the one
+of ``sg13g2_buf_1``, ``sg13g2_buf_2`` and ``sg13g2_dlygate4sd1_1`` to
+``sg13g2_dlygate4sd3_1`` that lands nearest that figure. A cell at the root delays every
+sink alike, so skew, port budgets and the SRAM clock lead are unchanged. The
+clock check of the narrow revision compares its final layout with the base's
+and fails beyond 0.10 ns. Inside the block, the ADC inputs have 6.01 - 2.4 - 0.18 = 3.43 ns,
 the NB inputs 3.13 ns, the front-end outputs 2.83 ns and ``nb_ready`` 3.13 ns,
 which a register at the edge meets (section Floorplan, Pins and port
 registers). The APB ports have 14 ns each way of a 31.25 ns cycle. The APB
@@ -642,11 +651,15 @@ about 0.1 to 0.2 ns on the slowest paths at the slow corner. Chip integration
 times the chip with the kit as installed, so the block must hold its targets
 with both. The flow's repairs after placement and after the tree, and the ECO,
 time four corners, the slow and fast corners of each revision, and repair to
-the worse of the two. The ECO repairs setup to 0.12 ns, because the aim at the
-slow corner with the kit's revision is +0.10 ns. ``make kit-timing`` times each
-final layout with either revision on sign-off's parasitics, in ``func`` and
-``shift`` at the slow and fast corners, one corner to a session, and fails on
-negative setup or hold with the kit's revision.
+the worse of the two. The ECO repairs setup to 0.15 ns, because the aim at the
+slow corner with the kit's revision is +0.10 ns, and the final extraction of
+the narrow trial layout read 0.03 ns less than the ECO's own timing. ``make
+kit-timing`` times each final layout with either revision on sign-off's
+parasitics, in ``func`` and ``shift`` at the slow and fast corners, one corner
+to a session, and fails on negative setup or hold with the kit's revision.
+With the revision that sign-off reads, its slack on the 100 worst endpoints
+of setup at the slow corner and of hold at the fast corner must lie within
+0.02 ns of sign-off's (``make timing-agree``).
 
 Floorplan
 ---------
