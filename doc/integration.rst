@@ -7,14 +7,13 @@ the east tenth of the base's die at full height. Both use Metal1 to Metal5
 for signals and TopMetal1 for their supply straps, which are also their supply
 pins. TopMetal2 is left to the chip, which routes its power grid and any
 signals over the block on that layer alone. Every figure below that is marked
-as measured comes from release 1.2, the layouts that ``make release`` built
-from a clean checkout of commit 4c4fd1a, and from their whole sign-off runs
-(run 15); where release 1.2 left a figure of release 1.1 unchanged, runs 12
-and 13 measured it first. The other figures follow from the flow's settings
-and hold for every layout of the frozen outlines. These notes describe the
-hand-off of release 1.2. Release 2.0, whose RTL main now holds, keeps every
-pin, the outlines and the grid, and adds the memory self-test and its
-registers (interface, section Memory self-test); it has no hand-off yet.
+as measured comes from release 2.0, the layouts that ``make signoff`` and
+``make release`` built from clean checkouts of commits 22b0f3e and 0d90f27,
+and from their whole sign-off runs (run 19). Both runs built the same layouts.
+The other figures follow from the flow's settings and hold for every layout of
+the frozen outlines. These notes describe the hand-off of release 2.0, which
+keeps release 1.1's pins, outlines and grid and adds the memory self-test
+(section Changes from release 1.2).
 
 Outline
 -------
@@ -36,8 +35,8 @@ full pass (specification, section Outline for freeze). It is smaller than the
 plan's estimate of about 9.1 mm2 of core because the placed area per cell is
 smaller than the plan assumed, not because there are fewer cells. The plan
 counted about 34 um2 a cell (3.4 mm2 for 100,000 cells), and the base's layout
-holds 106,138 placed cells (81,103 synthesized, 2,325 spare cells) in 1.900
-mm2, about 18 um2 a cell (run 12). The narrow revision keeps the base's west edge, height and
+holds 112,257 placed cells (84,009 synthesized, 2,400 spare cells) in 2.012
+mm2, about 18 um2 a cell (run 19). The narrow revision keeps the base's west edge, height and
 margins and is the widest die on the 0.48 um site grid under 0.9 of the base's
 width.
 
@@ -94,13 +93,14 @@ budgeted at chip level.
 =======  ===============================  ===============================  ======
 Net      Base, static drop (measured)     Narrow, static drop (measured)   Limit
 =======  ===============================  ===============================  ======
-VDD      0.20% (2.41 mV)                  0.26% (3.09 mV)                       3%
-VSS      0.13% (1.55 mV)                  0.15% (1.85 mV)                       3%
+VDD      0.16% (1.94 mV)                  0.18% (2.13 mV)                       3%
+VSS      0.12% (1.41 mV)                  0.14% (1.71 mV)                       3%
 =======  ===============================  ===============================  ======
 
 The drops were computed at the power of the sustained workload
-(``test=workload``) at the typical corner, 116.9 mW in the base and 117.4 mW in
-the narrow revision. A grid fed at every point of every strap would read
+(``test=workload``) at the typical corner, 117.8 mW in the base and 118.6 mW in
+the narrow revision. The memory test's groups draw less and drop less (section
+Memory test). A grid fed at every point of every strap would read
 lower, so the figures depend on the pitch stated above.
 
 Signal pins
@@ -140,8 +140,9 @@ the other groups kept release 1.0's coordinates. From release 1.1 on the pins
 are a fixed contract: release 1.1's pin list of each revision is committed
 (``eco/rxbb_base_1.1_pins.csv``, ``eco/rxbb_narrow_1.1_pins.csv``), and the
 floorplan check fails any later layout of that revision whose pins differ in
-edge, layer or centre (``make check``). Release 1.2 keeps every pin of
-release 1.1.
+edge, layer or centre (``make check``). Releases 1.2 and 2.0 keep every pin
+of release 1.1, and from release 2.0 on the flow places the pins from these
+lists before placement.
 The north group lies between 0.55 and 0.85 of the base's die width and the
 south groups between 0.3 and 0.7, as the specification requires, and no
 north or south pin lies in the east tenth, so the narrow revision keeps them
@@ -157,7 +158,9 @@ Port           Edge       Use at chip level
 =============  =========  ==================================================
 ``clk``        south      166.4 MHz (6.0096 ns), the 499.2 MHz chip rate
                           divided by three. The tree starts at the pin, and
-                          its root is near the die centre.
+                          its root is near the die centre. In the narrow
+                          revision one delay cell stands between the pin
+                          and the tree.
 ``apb_clk``    north      32 MHz (31.25 ns), asynchronous to ``clk``.
 ``rst_n``      south      Active low and asynchronous, followed by a
                           two-flop synchronizer. It must stay low for at
@@ -187,26 +190,29 @@ neighbour (the ADC interface and the NB baseband on ``clk``, the APB master on
 ``apb_clk``) with a latency equal to the block's mean insertion delay at the
 same corner. Sign-off holds every register on a port path to within the
 larger of 3% of the period and 0.5 ns of that mean, and the largest distance
-measured was 0.264 ns in the base and 0.186 ns in the narrow revision
-(slow corner).
+measured was 0.196 ns in the base and 0.317 ns in the narrow revision.
 
 ==============  =======================  =======================  =======================  =======================
 Corner          Base ``clk``             Narrow ``clk``           Base ``apb_clk``         Narrow ``apb_clk``
 ==============  =======================  =======================  =======================  =======================
-slow            2.346 ns                 2.533 ns                 1.043 ns                 1.201 ns
-typical         1.518 ns                 1.635 ns                 0.660 ns                 0.762 ns
-fast            1.045 ns                 1.116 ns                 0.442 ns                 0.511 ns
+slow            2.853 ns                 2.835 ns                 0.657 ns                 0.654 ns
+typical         1.826 ns                 1.819 ns                 0.416 ns                 0.412 ns
+fast            1.236 ns                 1.241 ns                 0.270 ns                 0.267 ns
 ==============  =======================  =======================  =======================  =======================
 
 The arrivals were measured in the functional mode with extracted parasitics by
-the whole sign-off runs of runs 12 and 13, after their ECOs. The narrow
-revision's ``clk`` arrives 0.187 ns later than the base's at the slow corner
-and its ``apb_clk`` 0.158 ns later, outside the 0.10 ns to which the
-specification holds it (in runs 09 and 10 the difference was 0.086 ns). A chip
-must therefore take the latency of the revision it holds, and cannot keep one
-clock latency per neighbour for both. Each revision's stand-alone constraints
-count from its own tree. The arrivals move with every new clock tree and must
-be taken again from the sign-off run of the layout that is handed over.
+the whole sign-off runs of release 2.0 (run 19), after the ECOs. The narrow
+revision's ``clk`` arrives 0.019 ns earlier than the base's at the slow corner
+and its ``apb_clk`` 0.003 ns earlier, within the 0.10 ns to which the
+specification holds it. Its tree is padded at its root to the base's mean
+arrival by one delay cell (specification, section Timing budgets), and the
+project's clock check, on the flow's own extraction, reads the narrow mean
+0.033 ns after the base's. A chip can therefore keep one clock latency for
+each neighbour with either revision. In release 1.2 the narrow revision's
+``clk`` arrived 0.187 ns after the base's. Each revision's stand-alone
+constraints count from its own tree. The arrivals move with every new clock
+tree and must be taken again from the sign-off run of the layout that is
+handed over.
 
 Hand-off views
 --------------
@@ -282,7 +288,7 @@ are in the table at the end of these notes.
 Spare cells
 -----------
 
-Both revisions hold the same 155 groups of spare cells (2,325 instances,
+Both revisions hold the same 160 groups of spare cells (2,400 instances,
 specification, section Spare cells), named ``spare_<group>_<cell>``, with
 every input tied to a tie cell of the group and every output open. The flops
 are clocked from the clock net of the registers around them and stay off the
@@ -328,6 +334,32 @@ segments. The spare cells that the change did not use stay as they were, and
 the next change in metal can use them; the groups that this one used are
 listed in run 15's record.
 
+Changes from release 1.2
+------------------------
+
+Release 2.0 is a new layout of both revisions from new RTL, so every mask
+layer is new. For the chip it changes the following, and nothing else:
+
+* No pin has moved. Each revision's pins are placed from its committed release
+  1.1 pin list before placement, and the floorplan check fails a layout whose
+  pins differ from it in edge, layer or centre. The outlines, the supply
+  straps and the macro places are release 1.1's.
+* Each revision's clock latency is new (section Port reference clock), and
+  the narrow revision's ``clk`` now arrives within 0.02 ns of the base's at the
+  slow corner, so a chip can keep one latency for each neighbour with
+  either revision. The timing models and stand-alone constraints of release
+  1.2 do not apply to release 2.0.
+* Three registers are new in the main domain: ``MBIST_CTRL``,
+  ``MBIST_STATUS`` and ``MBIST_FAIL`` (section Memory test). ``nb_ready`` is
+  held low while a test runs.
+* Release 1.2's rule for ``FE_GAIN``, a write held while ``fe_rx_en`` is high,
+  is now in the RTL, so both revisions behave as release 1.2 did, and no spare
+  cell is used. The spare array has 160 groups (2,400 cells) with the same
+  scheme and names, six of them beside the port registers of the west, east
+  and north edges.
+* Power at the workload, the idle ratio and the IR drop are given in the table
+  at the end of these notes, beside release 1.2's.
+
 Fill and density
 ----------------
 
@@ -345,66 +377,126 @@ taken from an extraction with the fill in.
 Memory test
 -----------
 
-In releases 1.0 to 1.2 nothing in the block tests its SRAMs in production.
-Release 2.0 adds a self-test of all 19 macros, started over APB (interface,
-section Memory self-test), and this section will describe it with the 2.0
-hand-off. In releases 1.0 to 1.2, every macro's BIST inputs
-are tied inactive in its wrapper, and no macro can be written from APB. The
-memories differ in what the chip can reach:
+From release 2.0 the block tests its 19 SRAM macros itself. A controller
+(``rxbb_mbist``) and a collar beside each macro (``rxbb_mbist_collar``) write
+and read every word of every macro through its BIST port with March C- in two
+data backgrounds, and report one fail bit for each macro. The test is started
+and read over APB and needs no pin of its own. The interface document gives
+its registers and what the function sees, and the specification its
+algorithm, groups and timing, both in their sections Memory self-test.
 
-================  =====  ====================================  ==========================================
-Memory            Count  Read from APB                         Written by
-================  =====  ====================================  ==========================================
-fold buffers      12     no                                    the fold, from the ADC samples of a window
-CIR store         4      ``CIR`` window, lags 0 to 191 of      the correlator and detector
-                         each macro's 256 words
-anchor contexts   2      ``CONTEXT`` window, all 64 words of   word A: each NB estimate word as received;
-                         each                                  word B: the start time and sample phase
-results           1      ``RESULTS`` window, all 256 entries   the detector, in window order
-================  =====  ====================================  ==========================================
+A chip test program runs it in the functional mode, with ``test_mode`` and
+``scan_en`` low and both clocks running:
 
-Only context word A takes data from outside the block: a tester can write a
-pattern to any of its 64 words through the NB port and read it back over APB,
-which makes a pattern test of that macro possible. Bits [63:58] of a word are
-its own address (the anchor index), and bits [26:24] cannot take 6 or 7,
-because such a word is discarded, so those bits are only partly covered. The other
-readable memories hold only what the data path writes, so they can be checked
-through functional patterns at best, and the CIR store's lags 192 to 255 and
-word B's unused bits cannot be read. The fold buffers cannot be read at all.
-A production memory test of the fold buffers, the CIR store, the results ring
-and word B therefore needs a BIST at chip level on the macros' BIST ports,
-which the block would have to bring out in a new revision.
+1. Bring the function to rest: a main-domain reset with no NB estimate sent
+   after it, or a wait until ``PENDING_LO`` and ``PENDING_HI`` read 0 and
+   ``CIR_STATUS`` bit 3 is low.
+2. Write 1 to ``MBIST_CTRL`` (``0x0130``) with ``apb_strb[0]`` high.
+3. Read ``MBIST_STATUS`` (``0x0134``) until bit 0 (busy) is low, which takes
+   123.3 us after a start.
+4. If bit 3 (refused) is set, the function was not at rest, and nothing else
+   has changed: go back to step 1. Otherwise bit 1 (done) is set, bit 2
+   (fail) is set if any macro failed, and ``MBIST_FAIL`` (``0x0138``) holds
+   one bit for each macro (interface document, section Memory self-test).
+
+==================================  =========================================
+Item                                Value
+==================================  =========================================
+edges from the start to ``done``    20,507 ``clk`` edges after the edge that
+                                    takes the memories
+``nb_ready`` low                    20,512 edges, 123.3 us at 166.4 MHz; at
+                                    most 16 edges for a refused start
+test groups                         four, one after the other (below)
+memory contents                     every word overwritten
+==================================  =========================================
+
+The NB baseband sees ``nb_ready`` low for the whole test and must hold its
+estimates. An APB access to a memory window (``RESULTS``, ``CIR``,
+``CONTEXT``) during the test ends with ``apb_slverr``. A main-domain reset
+ends the test and clears its status, and an APB-domain reset leaves it
+running.
+
+After the test. The test destroys the contents of every memory. At its end the
+result ring is emptied (``RES_WRITE`` and ``RES_READ`` cleared, ``irq`` low),
+``CIR_STATUS`` is cleared, and no anchor is pending, since a test starts only
+when none is. ``FE_GAIN``, ``TH_FACTOR``, ``NB_DROPS``, ``RES_LOST``,
+``IRQ_ENABLE`` and the time base keep their values. The function then works as
+after a main-domain reset with no estimate received: the next estimate opens a
+window and gives a correct result, which the testbench checks after a test.
+
+Power and IR drop. The macros are tested in four groups so that no region
+draws more macro power than the fold column does in the function: group 0 is
+fold set 0, group 1 fold set 1, group 2 CIR slots 0 and 2 with both context
+macros, and group 3 CIR slots 1 and 3 with the results. Each group's power and
+static IR drop were computed on the final layouts of release 2.0 (``make
+ir-groups``, run 19) at the typical corner, with the group's macros at one
+access a cycle and the rest of the block at its idle activity:
+
+=====  ===========================================  =========  ==========  =========  ==========
+Group  Macros                                       Base       Base drop   Narrow     Narrow
+                                                    power      VDD, VSS    power      drop
+=====  ===========================================  =========  ==========  =========  ==========
+0      fold set 0, lanes 0 to 5                     58.5 mW    0.095%,     59.7 mW    0.104%,
+                                                               0.092%                 0.099%
+1      fold set 1, lanes 0 to 5                     58.5 mW    0.094%,     59.7 mW    0.104%,
+                                                               0.092%                 0.099%
+2      CIR slots 0 and 2, context words A and B     48.2 mW    0.094%,     49.4 mW    0.104%,
+                                                               0.092%                 0.101%
+3      CIR slots 1 and 3, results                   54.5 mW    0.094%,     55.8 mW    0.104%,
+                                                               0.092%                 0.099%
+=====  ===========================================  =========  ==========  =========  ==========
+
+The sustained workload draws 117.8 mW (base) and 118.6 mW (narrow) on the same
+layouts.
+
+Every group draws about half of the sustained workload's power or less, so the
+test needs no supply provision beyond the function's.
+
+Fault models. The test detects stuck-at faults of cells, data lines and
+address lines, address decoder faults (an address that reaches no cell,
+another cell or several cells), transition faults, and inversion, idempotent
+and state coupling faults between two cells of one macro in either address
+order, and between neighbouring bits of a word. It does not detect data
+retention faults, which need a pause, faults in the read path that depend on a
+preceding read on the other port, linked coupling among three or more cells,
+faults of the bit masks, which the test holds active as the function does, or
+faults in the macros' functional inputs, which the test bypasses through the
+BIST multiplexer inside the macro. The logic around the macros, the collars
+and the controller among it, is covered by scan: its 775 flops are on the 16
+chains, and in ``test_mode`` every collar holds ``BIST_EN`` low, so that scan
+shift never switches a macro into its test mode.
 
 Figures of the two revisions
 ----------------------------
 
-All figures are measured, from the whole sign-off runs of release 1.2 (run
-15) and the project's own checks on the same layouts. Setup is at the slow
+All figures are measured, from the whole sign-off runs of release 2.0 (run
+19) and the project's own checks on the same layouts. Setup is at the slow
 corner, hold at the fast and slow corners, both in the functional mode with
 5% OCV. The first two timing rows use the cells' Liberty that sign-off reads
 (revision 0.1.3), and the next two the kit's (revision 0.1.4), from ``make
-kit-timing``. Release 1.1's figures are in run 15's record.
+kit-timing``. Release 1.2's figures stand beside these in run 19's record.
 
 ==============================  ===============================  ===============================
-Figure                          Base (run 15)                    Narrow (run 15)
+Figure                          Base (run 19)                    Narrow (run 19)
 ==============================  ===============================  ===============================
 die                             3,194.88 x 2,007.18 um           2,875.20 x 2,007.18 um
 core                            3,164.16 x 1,976.94 um           2,844.48 x 1,976.94 um
-utilization, macros included    56.5%                            62.8%
-placed standard cells           106,138 (1.900 mm2)              106,377 (1.900 mm2)
-spare cells                     2,325 in 155 groups, 31 used     the base's 2,325, by name, 31
-                                by release 1.2                   used by release 1.2
-setup slack, slow, 0.1.3        +0.306 ns                        +0.231 ns
-hold slack, fast and slow,      +0.103 ns, +0.233 ns             +0.113 ns, +0.242 ns
+utilization, macros included    58.3%                            65.1%
+placed standard cells           112,257 (2.012 mm2)              113,616 (2.030 mm2)
+spare cells                     2,400 in 160 groups, none used   the base's 2,400, by name
+setup slack, slow, 0.1.3        +0.487 ns                        +0.408 ns
+hold slack, fast and slow,      +0.097 ns, +0.159 ns             +0.102 ns, +0.160 ns
 0.1.3
-setup slack, slow, 0.1.4        +0.045 ns (``fe_gain[0]``)       +0.130 ns
-hold slack, fast and slow,      +0.096 ns, +0.216 ns             +0.096 ns, +0.217 ns
+setup slack, slow, 0.1.4        +0.327 ns                        +0.199 ns
+hold slack, fast and slow,      +0.053 ns, +0.144 ns             +0.092 ns, +0.147 ns
 0.1.4
-``clk`` insertion, own script   2.419 ns max, skew 0.350 ns      2.573 ns max, skew 0.330 ns
-SRAM clock lead, slow           0.592 to 0.791 ns                0.591 to 0.792 ns
-power at the workload           116.9 mW                         117.4 mW
-idle ratio                      6.42% (4.63 of 72.05 mW)         6.48% (4.70 of 72.55 mW)
-static IR drop, VDD and VSS     0.20%, 0.13%                     0.26%, 0.15%
+``clk`` mean arrival, slow      2.853 ns                         2.835 ns
+``clk`` insertion, own script   2.817 ns max, skew 0.299 ns      2.947 ns max, skew 0.364 ns
+SRAM clock lead, slow           0.600 to 0.804 ns                0.598 to 0.820 ns
+power at the workload           117.8 mW                         118.6 mW
+idle ratio                      5.99% (4.37 of 73.03 mW)         7.07% (5.21 of 73.63 mW)
+static IR drop, VDD and VSS     0.16%, 0.12%                     0.18%, 0.14%
+memory test, largest group      58.5 mW, 0.095%                  59.7 mW, 0.104%
 signal pins                     277, release 1.1's               277, release 1.1's, east edge
                                                                  moved from the base
 ==============================  ===============================  ===============================
