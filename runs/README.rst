@@ -75,6 +75,12 @@ Run    Commit or state             Stage        WNS ns   TNS ns    Hold ns  Over
 18     55a4a43, base               slack        +0.500   0         +0.070   10,809 (0)      0    2,012,034  58%
 18     55a4a43, narrow             global rt.   +0.20    0         n/r      13,268 (0)      n/r  n/r        n/r
 18     55a4a43, narrow             slack        +0.184   0         +0.071   13,268 (0)      0    2,026,492  65%
+19     22b0f3e, base               slack        +0.500   0         +0.070   10,809 (0)      0    n/r        n/r
+19     22b0f3e, base               whole run    +0.487   0         +0.097   10,809 (0)      0    2,012,034  58.3%
+19     22b0f3e, narrow             slack        +0.184   0         +0.071   13,268 (0)      0    n/r        n/r
+19     22b0f3e, narrow             whole run    +0.408   0         +0.102   13,268 (0)      0    2,029,740  65.1%
+19     0d90f27, base, release      whole run    +0.487   0         +0.097   10,809 (0)      0    2,012,034  58.3%
+19     0d90f27, narrow, release    whole run    +0.408   0         +0.102   13,268 (0)      0    2,029,740  65.1%
 =====  ==========================  ===========  =======  ========  =======  ==============  ===  =========  ====
 
 The rows of runs 02 to 04 ran on the working tree of this folder's flow
@@ -106,3 +112,7 @@ Run 18's global-route rows are the flow's own report after the route's repair,
 over its four corners, and its slack rows sign-off's ``slack`` check alone on
 the routed layout before the ECO, on working trees of the integration branch
 whose RTL is commit 55a4a43.
+
+Run 19's slack rows are sign-off's ``slack`` check on the routed layout before
+the ECO, and its whole-run rows the sign-off runs after it, all from clean
+checkouts; the flow before routing is run 18's, so the overflow is too.
