@@ -81,7 +81,6 @@ revisions were signed off, and every own check passed::
    SIGNOFF PASS rxbb-base: 29 passed; not applicable: lock, frozen, rebuilt, levels, record
    SIGNOFF PASS rxbb-narrow: 30 passed; not applicable: lock, rebuilt, levels, record
    N/A   record       16 figures were written to runs/signoff.csv, not compared
-   N/A   lock         there is no ../shared/lock, so nothing was compared
 
 The record was committed as 0d90f27. ``lock`` compares ``signoff/`` with a
 lock folder beside the checkout, which a checkout outside the working copy
@@ -96,12 +95,11 @@ does not have; run 18's whole runs in the working copy passed it, and
    idle-ratio: idle_ratio: ratio 5.99% (idle 4.373 mW over workload 73.033 mW), limit 15%
    ir_groups: group 0 VDD worst drop 1.139 mV, 0.095% of 1.2 V, limit 3%, at the group's macros 0.317 mV
    ir_groups: PASS
-   [eqcheck] Verdict: EQUIVALENT (exit 0)
    kit-timing: setup and hold met
    timing-agree: base: within 0.02 ns of sign-off
 
-and the narrow revision's, with its pin and macro check and its proof against
-the base's final netlist::
+with the base's final netlist proved equal to the RTL, and the narrow revision's, with its pin and macro check; its final netlist
+was proved equal to the RTL and to the base's final netlist::
 
    clk mean arrival at slow 2.674 ns, the base's 2.641 ns, +0.033 ns apart
    clock_check: all limits met
@@ -110,7 +108,6 @@ the base's final netlist::
    narrow-check: 211 of 211 north, west and south pins at the base's places
    narrow-check: 66 of 66 east pins on the east edge, 66 at the base's y
    narrow-check: PASS
-   [eqcheck] Verdict: EQUIVALENT (exit 0)
    timing-agree: narrow: within 0.02 ns of sign-off
 
 Every bad-input case of these checks failed as it should, the new ones among
