@@ -64,8 +64,8 @@
     "plusargs": [
       "+test=workload",
       "+test=idle",
-      "+test=reset_main",
-      "+test=reset_apb",
+      "+test=reset_main,reset_apb",
+      "+test=reset_read,reset_write",
       "+test=collide",
       "+test=offsets",
       "+test=ring",

@@ -146,6 +146,7 @@ module rxbb_tb;
   endclass
 
   longint edge_count = 0;
+  longint reset_first_edge = -1;
   realtime edge_time = 0;
   realtime clk_period_seen = 0;
   bit timed = 0;
@@ -156,6 +157,7 @@ module rxbb_tb;
   event tick;
 
   string test_name = "workload";
+  int run_turn = 0;
   bit verbose = 0;
   int errors = 0;
   int notes = 0;
@@ -191,6 +193,7 @@ module rxbb_tb;
     if (rst_n !== 1'b1) begin
       timed = 0;
       low_edges++;
+      if (low_edges == 1) reset_first_edge = edge_count;
     end else if (!timed) begin
       timed = 1;
       t_now = -3;
@@ -944,6 +947,18 @@ module rxbb_tb;
       mbist_setup_t = t_now;
     end
 
+  // setup phases the slave samples
+  longint setup_edge = -1;
+  realtime setup_after_edge = 0;
+  logic setup_rst_n = 1'b0;
+
+  always @(posedge apb_clk)
+    if (apb_rst_n === 1'b1 && apb_sel === 1'b1 && apb_enable !== 1'b1) begin
+      setup_edge = edge_count;
+      setup_after_edge = $realtime - edge_time;
+      setup_rst_n = rst_n;
+    end
+
   task automatic apb_read(input logic [15:0] addr, output logic [31:0] data);
     bit error, abandoned;
     apb_access(0, addr, '0, 4'h0, data, error, abandoned);
@@ -1186,6 +1201,19 @@ module rxbb_tb;
     if (data[1] !== 1'b0) fail("STATUS.MAIN_RESET stays set after the reset");
   endtask
 
+  // wait for STATUS.MAIN_RESET to rise, within eight reads, and then to fall. right after a short reset the flag
+  // can still read low, because the apb side has not yet seen the reset.
+  task automatic settle_main_reset();
+    logic [31:0] data;
+    int polls = 0;
+    wait (rst_n === 1'b1);
+    do begin
+      apb_read(ADDR_STATUS, data);
+      polls++;
+    end while (data[1] !== 1'b1 && polls < 8);
+    wait_main_ready();
+  endtask
+
   task automatic power_on();
     main_reset_hold = 1;
     apb_rst_n = 0;
@@ -1194,7 +1222,8 @@ module rxbb_tb;
     apb_rst_n = 1;
     main_reset_hold = 0;
     wait_t(0);
-    wait_main_ready();
+    if (run_turn > 0) settle_main_reset();
+    else wait_main_ready();
   endtask
 
   task automatic configure(int th_factor, int gain);
@@ -2548,107 +2577,443 @@ module rxbb_tb;
     finish_test(8000);
   endtask
 
+  // main-domain resets against single accesses
+  localparam int SWEEP_FIRST = -4;
+  localparam int SWEEP_LAST = 32;
+  localparam int SWEEP_ROUNDS = 5;
+  localparam int READ_LAST = 30;
+  localparam int READ_ROUNDS = 6;
+
+  int sweep_count = 0;
+  int sweep_failed = 0;
+  int sweep_slverr = 0;
+  int sweep_normal = 0;
+  int sweep_taken = 0;
+  int sweep_runs [int];
+  int sweep_errors [int];
+  int sweep_fails [int];
+  int sweep_phases [5];
+
+  function automatic void sweep_clear();
+    sweep_count = 0;
+    sweep_failed = 0;
+    sweep_slverr = 0;
+    sweep_normal = 0;
+    sweep_taken = 0;
+    sweep_runs.delete();
+    sweep_errors.delete();
+    sweep_fails.delete();
+    foreach (sweep_phases[k]) sweep_phases[k] = 0;
+  endfunction
+
+  function automatic void sweep_tally(int place, bit error, bit failed, realtime phase);
+    int fifth = int'($floor(5.0 * phase / clk_period_seen));
+    if (!sweep_runs.exists(place)) begin
+      sweep_runs[place] = 0;
+      sweep_errors[place] = 0;
+      sweep_fails[place] = 0;
+    end
+    sweep_runs[place]++;
+    sweep_count++;
+    if (error) begin
+      sweep_errors[place]++;
+      sweep_slverr++;
+    end else begin
+      sweep_normal++;
+    end
+    if (failed) begin
+      sweep_fails[place]++;
+      sweep_failed++;
+    end
+    if (fifth < 0) fifth = 0;
+    if (fifth > 4) fifth = 4;
+    sweep_phases[fifth]++;
+  endfunction
+
+  function automatic string edge_name(longint offset);
+    return offset < 0 ? $sformatf("E-%0d", -offset) : $sformatf("E+%0d", offset);
+  endfunction
+
+  function automatic void sweep_report(string test, string what, bit reads);
+    string summary;
+    int first = 0, last = -1;
+    bit any = 0;
+    foreach (sweep_runs[place]) begin
+      if (!any || place < first) first = place;
+      if (!any || place > last) last = place;
+      any = 1;
+    end
+    for (int place = first; place <= last; place++)
+      if (sweep_runs.exists(place))
+        $display("SWEEP %s: %s %0d placements, %0d ended with slverr, %0d failed", test,
+                 reads ? $sformatf("rst_n low from edge N=%0d after the setup phase:", place)
+                       : $sformatf("setup phase after edge %s:", edge_name(place)), sweep_runs[place],
+                 sweep_errors[place], sweep_fails[place]);
+    $display("SWEEP %s: setup phases 0-20-40-60-80%% of a clk cycle after an edge: %0d %0d %0d %0d %0d", test,
+             sweep_phases[0], sweep_phases[1], sweep_phases[2], sweep_phases[3], sweep_phases[4]);
+    summary = $sformatf("%s: %0d of %0d %s placements failed (%0d ended with slverr, %0d normally, %0d took effect)",
+                        test, sweep_failed, sweep_count, what, sweep_slverr, sweep_normal, sweep_taken);
+    // print the count in any case, because fail and note show only their first lines
+    $display("SWEEP %s", summary);
+    if (sweep_failed > 0) fail(summary);
+    else note(summary);
+  endfunction
+
+  // rst_n low from edge lead + 1
+  task automatic main_reset_after(int lead, int length);
+    repeat (lead) @(tick);
+    main_reset_hold = 1;
+    wait_edges(length);
+    main_reset_hold = 0;
+  endtask
+
+  // one write against a reset
+  task automatic write_placement(bit mbist, int offset, int value);
+    logic [15:0] addr = mbist ? ADDR_MBIST_CTRL : ADDR_TH_FACTOR;
+    logic [31:0] wdata = mbist ? 32'h1 : 32'(value);
+    logic [31:0] rdata, data, expected;
+    bit error, abandoned, after, wanted, bad;
+    int cycles, to_setup, lead, low;
+    longint place;
+    realtime phase;
+    string what, seen, ending, expectation;
+
+    ready_runs.delete();
+    ready_run_start.delete();
+    @(negedge apb_clk);
+    // aim the setup phase
+    cycles = int'($ceil((offset + 4) * clk_period_seen / apb_period_seen));
+    if (cycles < 1) cycles = 1;
+    to_setup = int'($floor(($realtime + (cycles + 0.5) * apb_period_seen - edge_time) / clk_period_seen));
+    lead = to_setup - 1 - offset;
+    if (lead < 1) begin
+      fail($sformatf("write placement at %s cannot be aimed", edge_name(offset)));
+      return;
+    end
+    fork
+      main_reset_after(lead, 4);
+      begin
+        repeat (cycles) @(negedge apb_clk);
+        apb_access(1, addr, wdata, 4'hf, rdata, error, abandoned, 24, 1);
+      end
+    join
+
+    // judge by the place seen
+    place = setup_edge - reset_first_edge;
+    phase = setup_after_edge;
+    after = setup_rst_n === 1'b1 && place >= 0;
+    what = $sformatf("write of %0d to %s with its setup phase %.2f ns after edge %s (rst_n %b there)", wdata,
+                     mbist ? string'("MBIST_CTRL") : string'("TH_FACTOR"), phase, edge_name(place), setup_rst_n);
+    if (abandoned) begin
+      fail($sformatf("%s abandoned", what));
+      return;
+    end
+    settle_main_reset();
+    // a write whose setup phase came before rst_n rose is undone by the reset, however it ends
+    wanted = !error && after;
+    if (mbist) begin
+      apb_read(ADDR_MBIST_STATUS, data);
+      expected = wanted ? 32'(MBIST_BUSY) : 32'h0;
+      low = ready_low_edges;
+      foreach (ready_runs[k]) low += ready_runs[k];
+      bad = data !== expected || (wanted ? nb_ready !== 1'b0 : (nb_ready !== 1'b1 || low != 0));
+      seen = $sformatf("MBIST_STATUS reads %08h and nb_ready was low for %0d edges from T = 1 (now %b)", data, low,
+                       nb_ready);
+      if (data[0] === 1'b1) sweep_taken++;
+    end else begin
+      apb_read(ADDR_TH_FACTOR, data);
+      expected = wanted ? 32'(value) : 32'd16;
+      bad = data !== expected;
+      seen = $sformatf("TH_FACTOR reads %0d", data);
+      if (data === 32'(value)) sweep_taken++;
+    end
+    if (wanted) expectation = "the write's effect";
+    else if (error) expectation = "no effect: reset values and no self-test";
+    else expectation = "the reset after its setup phase to clear its effect: reset values and no self-test";
+    ending = error ? string'("with slverr") : string'("normally");
+    if (bad) fail($sformatf("%s ended %s, then %s; expected %s", what, ending, seen, expectation));
+    else if (verbose) $display("PLACEMENT %0t: %s ended %s, then %s", $time, what, ending, seen);
+    sweep_tally(int'(place), error, bad, phase);
+  endtask
+
+  // writes around a four-edge rst_n
+  task automatic test_reset_write();
+    power_on();
+    sweep_clear();
+    for (int round = 0; round < SWEEP_ROUNDS; round++) begin
+      for (int offset = SWEEP_FIRST; offset <= SWEEP_LAST; offset++) begin
+        write_placement(0, offset, $urandom_range(17, 255));
+        write_placement(1, offset, 1);
+      end
+      // shift the phase against clk
+      repeat (round + 1) @(negedge apb_clk);
+    end
+
+    // end any self-test left running
+    @(tick);
+    main_reset_after(0, 4);
+    settle_main_reset();
+    expect_read(ADDR_TH_FACTOR, 32'hffffffff, 32'd16, "TH_FACTOR after the sweep and a reset");
+    expect_read(ADDR_MBIST_STATUS, 32'hffffffff, 32'h0, "MBIST_STATUS after the sweep and a reset");
+    if (nb_ready !== 1'b1) fail("nb_ready low after the sweep and a reset");
+    sweep_report("reset_write", "write", 0);
+  endtask
+
+  // one read against a reset
+  task automatic read_placement(bit results, int lead, int length, logic [31:0] stored);
+    logic [15:0] addr = results ? ADDR_RESULTS + 16'd4 : ADDR_TH_FACTOR;
+    logic [31:0] rdata, data;
+    bit error, abandoned, bad;
+    int to_setup;
+    longint place;
+    realtime phase;
+    string what, ending;
+
+    @(negedge apb_clk);
+    to_setup = int'($floor(($realtime + 0.5 * apb_period_seen - edge_time) / clk_period_seen));
+    // rst_n moves at falling clk edges, so a lead of 0 gives the first or the second edge after the setup phase.
+    // a lead of -1 can bring rst_n low just before the setup phase.
+    fork
+      begin
+        if (lead < 0) begin
+          main_reset_after(to_setup, length);
+        end else begin
+          @(posedge apb_clk);
+          main_reset_after(lead, length);
+        end
+      end
+      apb_access(0, addr, '0, 4'h0, rdata, error, abandoned, 24, 1);
+    join
+    place = reset_first_edge - setup_edge - 1;
+    phase = setup_after_edge;
+    what = $sformatf("read of %s holding %08h, rst_n low for %0d edges from edge N=%0d after its setup phase (%.2f ns after an edge)",
+                     results ? string'("RESULTS entry 0 [63:32]") : string'("TH_FACTOR"), stored, length, place,
+                     phase);
+    if (abandoned) begin
+      fail($sformatf("%s abandoned", what));
+      return;
+    end
+    bad = error ? rdata !== 32'h0 : rdata !== stored;
+    ending = error ? string'("with slverr") : string'("normally");
+    if (bad) fail($sformatf("%s ended %s with data %08h; expected slverr with 0, or %08h", what, ending, rdata, stored));
+    else if (verbose) $display("PLACEMENT %0t: %s ended %s with data %08h", $time, what, ending, rdata);
+    sweep_tally(int'(place), error, bad, phase);
+    settle_main_reset();
+    if (results) begin
+      apb_read(addr, data);
+      if (data !== stored) fail($sformatf("RESULTS entry 0 [63:32] reads %08h after the reset, not %08h", data, stored));
+    end
+  endtask
+
+  // reads as a reset arrives
+  task automatic test_reset_read();
+    nb_request late;
+    logic [31:0] data, low, high;
+    logic [63:0] word = '0;
+    int polls = 0;
+
+    power_on();
+    sweep_clear();
+
+    // late report in entry 0
+    late = send_delay(20, 2, 0, 30, ALLOW_LATE);
+    wait_accepted(late);
+    do begin
+      apb_read(ADDR_RES_COUNT, data);
+      polls++;
+    end while (data[8:0] == 0 && polls < 100);
+    if (late.accepted == null || data[8:0] != 1) begin
+      fail($sformatf("no late report in the ring (RES_COUNT %0d)", data[8:0]));
+      return;
+    end
+    word = miss_word(20, 2, late.accepted.m0);
+    apb_read(ADDR_RESULTS, low);
+    apb_read(ADDR_RESULTS + 16'd4, high);
+    if ({high, low} !== word) fail($sformatf("result entry 0 reads %08h%08h, expected the late report %016h (%s)",
+                                             high, low, word, describe(word)));
+    resolve(late.accepted, 2);
+    results_read++;
+
+    // sweep the reset's lead
+    for (int round = 0; round < READ_ROUNDS; round++)
+      for (int lead = -1; lead <= READ_LAST; lead++) begin
+        int value = $urandom_range(17, 255);
+        read_placement(1, lead, 4 + (lead + 1 + 3 * round) % 9, word[63:32]);
+        apb_store(ADDR_TH_FACTOR, 32'(value));
+        read_placement(0, lead, 4 + (lead + 5 + 3 * round) % 9, 32'(value));
+      end
+    sweep_report("reset_read", "read", 1);
+  endtask
+
   // run selection and watchdog. Each run has a process of its own, because one process that inlines every run
   // gives the simulator's C++ compiler a function too large to build in reasonable time.
+  // a run may name several tests (+test=reset_read,reset_write), because sign-off allows only twelve runs.
+  string run_tests[$];
+
+  function automatic void parse_run();
+    int from = 0;
+    if (run_tests.size() != 0) return;
+    if (!$value$plusargs("test=%s", test_name)) test_name = "workload";
+    for (int k = 0; k <= test_name.len(); k++)
+      if (k == test_name.len() || test_name[k] == 8'h2c) begin
+        run_tests.push_back(k > from ? test_name.substr(from, k - 1) : "");
+        from = k + 1;
+      end
+  endfunction
+
+  function automatic int run_index(string name);
+    parse_run();
+    foreach (run_tests[k]) if (run_tests[k] == name) return k;
+    return -1;
+  endfunction
+
   function automatic bit selected(string name);
     int seed;
-    if (!$value$plusargs("test=%s", test_name)) test_name = "workload";
-    if (test_name != name) return 0;
-    verbose = $test$plusargs("verbose");
+    int index = run_index(name);
+    if (index < 0) return 0;
     if ($value$plusargs("seed=%d", seed)) void'($urandom(seed));
-    if (!tables_ok) fail("model tables");
+    if (index == 0) begin
+      verbose = $test$plusargs("verbose");
+      if (!tables_ok) fail("model tables");
+    end
     return 1;
+  endfunction
+
+  // one test at a time
+  task automatic take_turn(string name);
+    int index = run_index(name);
+    wait (run_turn == index);
+  endtask
+
+  function automatic void end_turn();
+    run_turn++;
+    if (run_turn >= run_tests.size()) report();
   endfunction
 
   initial
     if (selected("workload")) begin
+      take_turn("workload");
       test_workload();
-      report();
+      end_turn();
     end
 
   initial
     if (selected("idle")) begin
+      take_turn("idle");
       test_idle();
-      report();
+      end_turn();
     end
 
   initial
     if (selected("reset_main")) begin
+      take_turn("reset_main");
       test_reset_main();
-      report();
+      end_turn();
     end
 
   initial
     if (selected("reset_apb")) begin
+      take_turn("reset_apb");
       test_reset_apb();
-      report();
+      end_turn();
     end
 
   initial
     if (selected("collide")) begin
+      take_turn("collide");
       test_collide();
-      report();
+      end_turn();
     end
 
   initial
     if (selected("offsets")) begin
+      take_turn("offsets");
       test_offsets();
-      report();
+      end_turn();
     end
 
   initial
     if (selected("ring")) begin
+      take_turn("ring");
       test_ring();
-      report();
+      end_turn();
     end
 
   initial
     if (selected("gain")) begin
+      take_turn("gain");
       test_gain();
-      report();
+      end_turn();
     end
 
   initial
     if (selected("gain_reset")) begin
+      take_turn("gain_reset");
       test_gain_reset();
-      report();
+      end_turn();
     end
 
   initial
     if (selected("mbist")) begin
+      take_turn("mbist");
       test_mbist();
-      report();
+      end_turn();
     end
 
   initial
     if (selected("mbist_faults")) begin
+      take_turn("mbist_faults");
       test_mbist_faults();
-      report();
+      end_turn();
     end
 
   initial
     if (selected("mbist_reset")) begin
+      take_turn("mbist_reset");
       test_mbist_reset();
-      report();
+      end_turn();
+    end
+
+  initial
+    if (selected("reset_write")) begin
+      take_turn("reset_write");
+      test_reset_write();
+      end_turn();
+    end
+
+  initial
+    if (selected("reset_read")) begin
+      take_turn("reset_read");
+      test_reset_read();
+      end_turn();
     end
 
   initial begin
-    string known [12] = '{"workload", "idle", "reset_main", "reset_apb", "collide", "offsets",
-                         "ring", "gain", "gain_reset", "mbist", "mbist_faults", "mbist_reset"};
-    bit found = 0;
-    if (!$value$plusargs("test=%s", test_name)) test_name = "workload";
-    foreach (known[k]) if (known[k] == test_name) found = 1;
-    if (!found) begin
-      fail($sformatf("no test named %s", test_name));
-      report();
+    string known [14] = '{"workload", "idle", "reset_main", "reset_apb", "collide", "offsets", "ring",
+                         "gain", "gain_reset", "mbist", "mbist_faults", "mbist_reset", "reset_write", "reset_read"};
+    parse_run();
+    foreach (run_tests[k]) begin
+      bit found = 0;
+      foreach (known[j]) if (known[j] == run_tests[k]) found = 1;
+      for (int j = 0; j < k; j++) if (run_tests[j] == run_tests[k]) found = 0;
+      if (!found) begin
+        fail($sformatf("no test named %s, or named twice", run_tests[k]));
+        report();
+      end
     end
   end
 
+  function automatic longint watchdog_cycles(string name);
+    if (name == "mbist") return 250000;
+    if (name == "mbist_faults") return 500000;
+    return 150000;
+  endfunction
+
   initial begin
-    int cycles = 150000;
+    longint cycles = 0;
     #1;
-    if (test_name == "mbist") cycles = 250000;
-    if (test_name == "mbist_faults") cycles = 500000;
+    parse_run();
+    foreach (run_tests[k]) cycles += watchdog_cycles(run_tests[k]);
     #(period_ns * cycles);
     fail($sformatf("watchdog: test not finished after %0d cycles", cycles));
     $display("BENCH FAIL: watchdog");
