@@ -198,9 +198,10 @@ module rxbb_apb (
 
   logic access_clock;
 
+  // shut in reset too: the main side can still load the held access while its request is seen
   rxbb_clock_gate #(.REGISTERED(0)) u_gate_access (
     .clk       (apb_clk),
-    .reset     (apb_reset),
+    .reset     (1'b0),
     .enable    (setup),
     .test_mode (test_mode),
     .gated_clk (access_clock)
@@ -268,14 +269,15 @@ module rxbb_apb (
     .data_out ({request_seen, answer_seen})
   );
 
-  // the flag is held long enough for the apb side to sample it, then until answered
+  // the flag is held long enough for the apb side to sample it, then until answered. it clears only
+  // once the request of an access that the apb side refused has dropped, so that access never starts.
   always_ff @(posedge clk) begin
     if (reset) begin
       reset_flag <= 1'b1;
       flag_hold <= FLAG_HOLD;
     end else if (flag_hold != 4'd0) begin
       flag_hold <= flag_hold - 4'd1;
-    end else if (answer_seen) begin
+    end else if (answer_seen && !request_seen) begin
       reset_flag <= 1'b0;
     end
   end
@@ -337,9 +339,10 @@ module rxbb_apb (
     .gated_clk (mbus_clock)
   );
 
+  // shut in reset too: the apb side can still load the response while it sees the acknowledge
   rxbb_clock_gate #(.REGISTERED(0)) u_gate_response (
     .clk       (clk),
-    .reset     (reset),
+    .reset     (1'b0),
     .enable    (load_response),
     .test_mode (test_mode),
     .gated_clk (response_clock)

@@ -41,13 +41,13 @@ reason = "acknowledge, busy, the main-domain reset flag and results_pending ente
 scheme = "qualified"
 from = ["u_apb.access_target", "u_apb.access_write", "u_apb.access_addr", "u_apb.access_wdata", "u_apb.access_strb"]
 to = ["u_apb.mbus_target", "u_apb.mbus_write", "u_apb.mbus_addr", "u_apb.mbus_wdata", "u_apb.mbus_strb"]
-reason = "the access is held in apb_clk while the request is high, and the main side loads it only when the synchronized request (request_seen) is seen in MAIN_IDLE"
+reason = "the access is loaded in apb_clk only at a setup phase, never during an APB reset, so it is stable while the request is high and for at least an apb_clk cycle after it falls, and the main side loads it only when the synchronized request (request_seen) is seen in MAIN_IDLE, which lasts at most three clk edges after the request falls"
 
 [[crossing]]
 scheme = "qualified"
 from = ["u_apb.response_data", "u_apb.response_error"]
 to = ["u_apb.apb_rdata", "u_apb.apb_slverr"]
-reason = "the response and its error bit, set for a memory-window access refused while the self-test runs, are held in clk while the acknowledge is high, and the APB side loads them only on finish, which follows the synchronized acknowledge (ack_seen)"
+reason = "the response and its error bit, set for a memory-window access refused while the self-test runs, are loaded in clk only when the target answers (load_response), never during a main-domain reset, and held until the next access is answered, which follows the fall of the acknowledge; the APB side loads them only on finish, which follows the synchronized acknowledge (ack_seen)"
 
 [[inserted]]
 hold = { scan_en = 0 }
