@@ -146,13 +146,14 @@ Windows
 Each accepted estimate makes its anchor pending, replacing any earlier estimate
 of that anchor that has not been dispatched by the time the scheduler writes the
 new one into the context memory. The scheduler opens windows in
-order of their start times. A pending estimate ends in exactly one of three
-ways: its window is opened and its result is written, it is reported late, or it
-is reported as overlapping.
+order of their start times. A pending estimate ends in exactly one of four
+ways: its window is opened and its result is written, it is reported late, it
+is reported as overlapping, or it is replaced without a result by a newer
+estimate of its anchor written before the scheduler has examined it.
 
 * Late: an estimate whose start is less than 64 cycles ahead when the scheduler
   examines it is reported late (result status 2). An estimate with D < 64 is
-  always late.
+  late unless it is replaced first.
 * Overlap: a window occupies the edges from T_start to T_last. Two windows
   overlap unless the later one's T_start is greater than the earlier one's
   T_last, so windows may abut at a cycle boundary but never share a cycle. An
@@ -161,32 +162,35 @@ is reported as overlapping.
   overlapping is reported late.
 * Served: an estimate is always served when it is accepted at least 400 cycles
   before its start and its window overlaps neither a window already
-  dispatched nor a pending window with an earlier start. Of two pending
-  estimates that overlap and were both accepted at least 400 cycles before the
-  earlier start, the one with the earlier start is served, and the lower anchor
-  index on equal starts.
+  dispatched nor a pending window with an earlier start, whether that one is
+  then served or reported late. Of two pending estimates that overlap and were
+  both accepted at least 400 cycles before the earlier start, the one with the
+  earlier start is served, and the lower anchor index on equal starts.
 * Between these bounds (an estimate accepted between 64 and 400 cycles before
-  its start), it is either served or reported late.
+  its start), it is served, reported late, or reported as overlapping a
+  window already dispatched.
 
 A window is dispatched, and can then no longer be replaced or withdrawn, at
 most 256 cycles before its start. A new estimate for an anchor whose window is
 dispatched or open does not affect that window. It makes the anchor pending
 again, and if its window overlaps the open one it is reported as overlapping.
 
-While a window is open the front end is enabled. ``fe_rx_en`` is set by the
-edge with T = T_start - 32 and cleared by the edge with T = T_last + 1, so it
-stays high between abutting windows.
+While a window is open the front end is enabled. ``fe_rx_en`` is high after
+every edge from T_start - 32 to T_last of every window that opens, and low
+after every other edge, so it stays high across abutting windows and across
+gaps of 32 edges or fewer.
 
 A write to ``FE_GAIN`` loads a requested gain, at a ``clk`` edge after the
 write's setup phase and before the write completes. ``fe_gain`` takes the
 requested gain at every ``clk`` edge before which ``fe_rx_en`` was low, and
 holds while it was high. The gain of a window is therefore the one that
-``fe_gain`` takes at the edge that raises ``fe_rx_en`` (T = T_start - 32), and
-it holds to T_last, across a run of abutting windows too. A write that
-completes at least one ``clk`` edge before that edge applies to the window. A
-write whose setup phase is sampled after that edge waits until ``fe_rx_en``
-has fallen, and ``fe_gain`` takes it at the edge with T = T_last + 2, the
-first after the one that clears ``fe_rx_en``. For a write between the two,
+``fe_gain`` takes at the edge that raises ``fe_rx_en`` (T = T_start - 32 of the
+first window of a run that keeps ``fe_rx_en`` high), and it holds to the run's
+last T_last. A write that completes at least one ``clk`` edge before that edge
+applies to the window. A write whose setup phase is sampled after that edge
+waits until ``fe_rx_en`` has fallen, and ``fe_gain`` takes it at the edge with
+T = T_last + 2 of the run's last window, the first after the one that clears
+``fe_rx_en``. For a write between the two,
 whether it applies to the window or waits is free. Of several writes
 while the gain is held, the last one wins. A read of ``FE_GAIN`` returns the
 gain on the port, so a read that differs from the last value written shows
@@ -209,8 +213,9 @@ Results
 
 Every served, late or overlapping estimate gives one 64-bit result word in the
 result ring. Results of served windows are written in window order. A late or
-overlap result is written when the scheduler detects it, and its order
-relative to the results of other anchors is free.
+overlap result is written when the scheduler detects it. The time of that
+write is free, and so is its order relative to every other result, those of
+its own anchor included.
 
 =========  ========  =======================================================
 Bits       Name      Meaning
@@ -307,6 +312,18 @@ Address     Name          Type  Contents
                                 and [63:32]
 ==========  ============  ====  ==============================================
 
+``ID``, ``IRQ_ENABLE`` and ``STATUS`` are in the APB domain. Every other
+register and every memory window is in the main domain.
+
+``STATUS.MAIN_RESET`` is set within five ``apb_clk`` cycles of the first
+``clk`` edge at which ``rst_n`` is sampled low. A reading of 0 after that shows
+that the APB side has seen the main domain leave reset.
+
+Bit 3 of ``CIR_STATUS`` reads low in the one cycle between a CIR's completion
+and the start of its detection. After a main-domain reset or a memory
+self-test, the first CIR is placed in slot 0 and each later one in the next
+slot, modulo 4.
+
 Context word A is the anchor's last NB estimate word as received. Context word
 B holds T_start in bits [31:0] and s in bits [34:32], with the other bits zero.
 A context that has not been written since reset reads as undefined data.
@@ -321,10 +338,11 @@ groups and its fault coverage are given in the specification (section Memory
 self-test).
 
 A write to ``MBIST_CTRL`` with bit 0 set and ``apb_strb[0]`` high requests a
-test. The write completes at once, and software then polls ``MBIST_STATUS``. The
-request is taken at a ``clk`` edge before the write completes, and it clears
-``done``, ``fail``, ``refused`` and ``MBIST_FAIL`` and sets ``busy``. A request
-while ``busy`` is set is ignored and changes nothing.
+test. The write completes as a main-domain access, without waiting for the
+test, and software then polls ``MBIST_STATUS``. The request is taken at a
+``clk`` edge before the write completes, and it clears ``done``, ``fail``,
+``refused`` and ``MBIST_FAIL`` and sets ``busy``. A request while ``busy`` is
+set is ignored and changes nothing.
 
 A request is decided in two steps, so that no estimate can be accepted behind
 the decision:
@@ -336,13 +354,15 @@ the decision:
 2. Once both are empty, the test is started only if the function is idle: no
    estimate pending (``PENDING_LO`` and ``PENDING_HI`` zero), no window
    dispatched or open, and the correlator and detector idle (``CIR_STATUS``
-   bit 3 low). Otherwise the request is refused: ``busy`` falls, ``refused``
+   bit 3 low, except in the cycle between a CIR's completion and its
+   detection). Otherwise the request is refused: ``busy`` falls, ``refused``
    is set, ``nb_ready`` rises again and nothing else changes. A refused
    request holds ``nb_ready`` low for at most 16 edges.
 
-A word transferred at an edge at which ``nb_ready`` was still high is kept. It
-reaches the scheduler during the first step and makes the request refused, and
-its estimate stays pending and is served as usual. No word is lost.
+A word transferred at the edge at which ``nb_ready`` falls, or earlier while it
+is still in the receive buffer, is kept. It reaches the scheduler during the
+first step and makes the request refused, and its estimate stays pending and is
+served as usual. No word is lost.
 
 A test starts only while no anchor is valid (pending) and no word waits in the
 receive buffer, so no estimate received before the test is served after it.
@@ -392,60 +412,63 @@ its status is read as usual once the reset has ended.
 Resources that meet
 -------------------
 
-============================================  ===============================
-Case                                          Outcome
-============================================  ===============================
-NB estimate for an anchor while the           the scheduler's choice is
-scheduler is examining or choosing it         withdrawn and made again with
-                                              the new estimate
-NB estimate for the anchor whose window is    the open window goes on with its
-open or dispatched                            own copy of the estimate; the
-                                              new one is pending on its own
-NB estimate replacing a pending one           the older estimate is dropped
-                                              without a result
-Two estimates whose windows overlap           the earlier start is served,
-                                              the other is reported as
-                                              overlapping (section Windows)
-Windows that abut (later T_start equals       both are served
-earlier T_last + 1)
-A window whose correlation is not finished    cannot occur: correlation and
-when the next fold ends                       detection end within 2,709
-                                              cycles, and a fold lasts at
-                                              least 2,710
-APB read of the CIR slot being written        returns the old or the new word
-                                              of that lag; the order is free
-APB read of a CIR slot being read by the      returns the stored word; the
-detector                                      detector waits a cycle
-APB read of a result entry at or beyond       returns what the entry holds;
-``RES_WRITE``                                 the order is free
-APB read of the context being written by an   returns the old or the new word;
-NB estimate                                   the order is free
-APB pop while a result is being written       both take effect; the pop frees
-                                              at most the results already
-                                              counted
-APB access to the main domain during its      ends with ``apb_slverr``
-reset
-Main-domain reset during a waiting APB        the access ends with
-access                                        ``apb_slverr``, or normally if
-                                              the main domain answered before
-                                              its reset took effect; a write
-                                              may or may not have taken effect
-APB reset during a waiting APB access         the access is abandoned; the
-                                              next main-domain access waits
-                                              until both ends of the
-                                              handshake are idle
-Test request with an NB word transferred at   the word is kept and its
-the edge at which ``nb_ready`` falls or       estimate is pending; the request
-before                                        is refused
-Test request while an estimate is pending,    refused; nothing else changes
-a window is dispatched or open, or a
-correlation or detection runs
-Test request while ``busy`` is set            ignored
-APB access to a memory window while ``busy``  ends with ``apb_slverr`` and
-is set                                        read data 0
-APB access to a register while ``busy`` is    served as usual
-set
-============================================  ===============================
+.. list-table::
+   :header-rows: 1
+   :widths: 45 55
+
+   * - Case
+     - Outcome
+   * - NB estimate for an anchor while the scheduler is examining or choosing it
+     - the scheduler's choice is withdrawn and made again with the new estimate
+   * - NB estimate for the anchor whose window is open or dispatched
+     - the open window goes on with its own copy of the estimate; the new one is
+       pending on its own
+   * - NB estimate replacing a pending one
+     - the older estimate is dropped without a result
+   * - Two estimates whose windows overlap
+     - when both were accepted at least 400 cycles before the earlier start, the
+       earlier start is served and the other is reported as overlapping (section
+       Windows)
+   * - Windows that abut (later T_start equals earlier T_last + 1)
+     - both are served
+   * - A window whose correlation is not finished when the next fold ends
+     - cannot occur: correlation and detection end within 2,709 cycles, and a
+       fold lasts at least 2,710
+   * - APB read of the CIR slot being written
+     - returns the old or the new word of that lag; the order is free
+   * - APB read of a CIR slot being read by the detector
+     - returns the stored word; the detector waits a cycle
+   * - APB read of a result entry at or beyond ``RES_WRITE``
+     - returns what the entry holds; the order is free
+   * - APB read of the context being written by an
+     - returns the old or the new word;
+   * - NB estimate
+     - the order is free
+   * - APB pop while a result is being written
+     - both take effect; the pop frees at most the results already counted
+   * - APB access to the main domain during its reset
+     - ends with ``apb_slverr``
+   * - Main-domain reset during a waiting APB access
+     - the access ends with ``apb_slverr``, or normally if the main domain
+       answered before its reset took effect; a write may have taken effect
+       before the reset, which then clears it
+   * - APB reset during a waiting APB access
+     - the access is abandoned, and an abandoned write may or may not take
+       effect; the next main-domain access waits until both ends of the
+       handshake are idle
+   * - Test request with an NB word transferred at the edge at which
+       ``nb_ready`` falls, or earlier while it is still in the receive buffer or
+       its estimate is pending
+     - the word is kept and its estimate is pending; the request is refused
+   * - Test request while an estimate is pending, a window is dispatched or
+       open, or a correlation or detection runs
+     - refused; nothing else changes
+   * - Test request while ``busy`` is set
+     - ignored
+   * - APB access to a memory window while ``busy`` is set
+     - ends with ``apb_slverr`` and read data 0
+   * - APB access to a register while ``busy`` is set
+     - served as usual
 
 Resets
 ------
@@ -456,9 +479,9 @@ the open window (which gives no result), the correlator and detector, the CIR
 ring status, the result ring (both counters to zero), ``NB_DROPS``,
 ``RES_LOST``, ``FE_GAIN`` with its requested gain, ``TH_FACTOR``, and
 ``MBIST_STATUS`` and ``MBIST_FAIL``. A running memory self-test ends, and the
-memories hold undefined data. ``fe_rx_en`` and ``fe_gain`` are
-low, and ``nb_ready`` falls within four edges of the first edge at which
-``rst_n`` is sampled low and stays low until the edge with T = 0. A word
+memories hold undefined data. ``nb_ready``, ``fe_rx_en`` and ``fe_gain`` are
+low after the edge E + 3, where E is the first edge at which ``rst_n`` is
+sampled low, and ``nb_ready`` stays low until the edge with T = 0. A word
 transferred after ``rst_n`` falls and before ``nb_ready`` falls is lost and is
 not counted in ``NB_DROPS``. Memory contents are not cleared, but no decision
 reads a context that was not written since reset. After the reset, no window
