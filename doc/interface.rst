@@ -492,5 +492,5 @@ main domain end with ``apb_slverr`` until ``STATUS.MAIN_RESET`` is low again.
 A reset of the APB domain alone (``apb_rst_n`` sampled low) clears
 ``IRQ_ENABLE``, ``irq``, ``apb_ready`` and ``apb_slverr`` and abandons a
 waiting access. The main domain is not affected: windows, results and the ring
-go on, and so does a running memory self-test. An access whose setup phase is sampled at the first edge with
-``apb_rst_n`` high is served normally.
+go on, and so does a running memory self-test. An access whose setup phase is
+sampled at the first edge with ``apb_rst_n`` high is served normally.

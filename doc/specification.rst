@@ -564,12 +564,15 @@ reset, replicated through one register stage per region so that no reset net
 spans the die. ``apb_rst_n`` is synchronous to ``apb_clk``, as APB specifies,
 and is timed at 14 ns.
 
-The APB handshake is a four-phase request and acknowledge with the access held
-stable in the APB domain while the request is high and the response held in
-the main domain while the acknowledge is high. A main-domain reset sets a flag
-that stays set until the APB side has seen it and answered, so a reset shorter
-than an ``apb_clk`` cycle is never missed. While the APB side sees the flag, a
-waiting access ends with ``apb_slverr`` and no new request starts. After an APB
+The APB handshake is a four-phase request and acknowledge. The access is
+loaded in the APB domain only at a setup phase, and the response in the main
+domain only when the target answers. Neither is reloaded by its domain's
+reset, so each stays stable for as long as the other side can load it. A
+main-domain reset sets a flag that stays set until the APB side has seen it
+and answered, and until the request of the access it refused has dropped, so a
+reset shorter than an ``apb_clk`` cycle is never missed and a refused access
+is never started. While the APB side sees the flag, a waiting access ends with
+``apb_slverr`` and no new request starts. After an APB
 reset, no request starts until both ends of the handshake are idle.
 
 Timing budgets
@@ -982,6 +985,16 @@ runs cover:
 * each reset alone in mid-traffic, with an access in the first cycle after the
   reset ends, an interrupt raised with the bus quiet, and a main-domain reset
   during a quiet bus followed by an APB read of a main-domain register;
+* a four-edge main-domain reset against single writes of ``TH_FACTOR`` and
+  ``MBIST_CTRL`` whose setup phase is placed at each ``clk`` edge from three
+  edges before the reset to the second ``apb_clk`` cycle after it, over several
+  phases of ``apb_clk``, where a write that ends with ``apb_slverr`` must have
+  no effect and one whose setup phase came before the reset ended must leave
+  the reset value (run ``reset_write``);
+* reads of a ``RESULTS`` word and of ``TH_FACTOR`` with a main-domain reset of
+  4 to 12 edges whose first edge is swept from 0 to 30 edges after the setup
+  phase, each of which must end with ``apb_slverr`` and data 0 or normally with
+  the stored value (run ``reset_read``);
 * NB updates that collide with the scheduler and with an open window, windows
   that overlap and windows that abut;
 * APB reads that collide with the CIR and result writes;
