@@ -453,11 +453,15 @@ CLOCK_ENV = CLOCK_SDC=$(FUNC_SDC) CLOCK_LEFS="$(CHECK_LEFS)" CLOCK_RC=$(FLOW_HOM
 	CLOCK_FAST_LIBS="$(CELL_FAST_LIB) $(MACRO_FAST_LIBS)"
 CLOCK_CHECK = openroad -no_init -exit -threads $(THREADS) scripts/clock_check.tcl
 
-# the narrow revision's mean arrival is held to the base's, as the base's own check reported it
+# the final layout on sign-off's parasitics of it, from the whole run or another run that extracted it. the
+# narrow revision's mean arrival is held to the base's, as the base's own check reported it
+CLOCK_PARASITICS ?= $(SIGNOFF_OUT)/whole/parasitics
+CLOCK_EXTRACTED = CLOCK_SPEF_SLOW=$(CLOCK_PARASITICS)/slow_1p08V_125C.spef CLOCK_SPEF_FAST=$(CLOCK_PARASITICS)/fast_1p32V_m40C.spef
 CLOCK_REPORT := $(BUILD)/clock_check.txt
 CLOCK_BASE_REPORT := $(if $(filter narrow,$(VARIANT)),build/base/clock_check.txt)
 clock-check: $(FINAL_DIR)/$(TOP).def
-	$(CLOCK_ENV) CLOCK_DEF=$(FINAL_DIR)/$(TOP).def CLOCK_SPEF=$(FINAL_DIR)/$(TOP).spef CLOCK_BASE_REPORT=$(CLOCK_BASE_REPORT) \
+	$(call require_newer,$(CLOCK_PARASITICS)/slow_1p08V_125C.spef,$(FINAL_DIR)/$(TOP).def)
+	$(CLOCK_ENV) CLOCK_DEF=$(FINAL_DIR)/$(TOP).def $(CLOCK_EXTRACTED) CLOCK_BASE_REPORT=$(CLOCK_BASE_REPORT) \
 	  $(CLOCK_CHECK) > $(CLOCK_REPORT) 2>&1; status=$$?; cat $(CLOCK_REPORT); exit $$status
 
 clock-check-cts: $(CTS_DEF)
@@ -474,7 +478,7 @@ clock-check-bad: $(CTS_DEF)
 	grep 'FAIL: u_sched.u_ram_word_b.u_macro is' $(CLOCK_BAD)/offset.out
 	if $(CLOCK_ENV) CLOCK_NETLIST=$(CLOCK_BAD)/missing.v $(CLOCK_CHECK) > $(CLOCK_BAD)/missing.out 2>&1; then \
 	  cat $(CLOCK_BAD)/missing.out; echo "clock-check-bad: ran on a netlist without its SPEF"; exit 1; fi
-	grep 'FAIL: a netlist needs CLOCK_SPEF' $(CLOCK_BAD)/missing.out
+	grep 'FAIL: a netlist needs CLOCK_SPEF_SLOW and CLOCK_SPEF_FAST' $(CLOCK_BAD)/missing.out
 	echo "clock-check-bad: both bad inputs failed"
 
 # the narrow revision's check must fail against a base report whose mean is 0.5 ns later, and against one
@@ -483,10 +487,10 @@ clock-check-bad: $(CTS_DEF)
 clock-check-base-bad: $(FINAL_DIR)/$(TOP).def
 	mkdir -p $(CLOCK_BAD)
 	awk '$$1 == "slow" && $$2 == "clk" {$$5 = sprintf("%.3f", $$5 + 0.5)} {print}' build/base/clock_check.txt > $(CLOCK_BAD)/later.txt
-	$(call expect_fail,$(CLOCK_ENV) CLOCK_DEF=$(FINAL_DIR)/$(TOP).def CLOCK_SPEF=$(FINAL_DIR)/$(TOP).spef \
+	$(call expect_fail,$(CLOCK_ENV) CLOCK_DEF=$(FINAL_DIR)/$(TOP).def $(CLOCK_EXTRACTED) \
 	  CLOCK_BASE_REPORT=$(CLOCK_BAD)/later.txt $(CLOCK_CHECK),clock-check-later,FAIL: clk mean arrival .* apart from the base)
 	grep -v '^slow ' build/base/clock_check.txt > $(CLOCK_BAD)/garbled.txt
-	$(call expect_fail,$(CLOCK_ENV) CLOCK_DEF=$(FINAL_DIR)/$(TOP).def CLOCK_SPEF=$(FINAL_DIR)/$(TOP).spef \
+	$(call expect_fail,$(CLOCK_ENV) CLOCK_DEF=$(FINAL_DIR)/$(TOP).def $(CLOCK_EXTRACTED) \
 	  CLOCK_BASE_REPORT=$(CLOCK_BAD)/garbled.txt $(CLOCK_CHECK),clock-check-garbled,FAIL: no slow clk line)
 	echo "clock-check-base-bad: both bad reports failed"
 
@@ -621,6 +625,7 @@ ci-base: ci-place
 	signoff run $(SIGNOFF_CONFIG) --early $(PLACED_DEF) -j 6 --out build/signoff/ci-early
 	signoff run $(SIGNOFF_CONFIG) --only sdc,constrained,exceptions,placement,macros,grid,routing,antenna,slack \
 	  -j 6 --out build/signoff/ci-layout
+	$(MAKE) THREADS=6 clock-check CLOCK_PARASITICS=build/signoff/ci-layout/parasitics
 	$(MAKE) THREADS=6 equiv
 
 ci-narrow: ci-place

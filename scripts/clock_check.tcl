@@ -15,7 +15,8 @@ set skew_limit 0.6
 set offset_limit 0.45
 set revision_limit 0.10
 
-# inputs: a DEF with its LEFs, or a netlist; parasitics from a SPEF, else estimated from the placement
+# inputs: a DEF with its LEFs, or a netlist. parasitics from sign-off's extraction, a SPEF for each corner,
+# else estimated from the placement
 foreach name {CLOCK_SDC CLOCK_SLOW_LIBS CLOCK_FAST_LIBS CLOCK_LEFS} {
   if {![info exists ::env($name)] || [string trim $::env($name)] eq ""} {
     stop "$name is not set"
@@ -23,19 +24,24 @@ foreach name {CLOCK_SDC CLOCK_SLOW_LIBS CLOCK_FAST_LIBS CLOCK_LEFS} {
 }
 set have_def [expr {[info exists ::env(CLOCK_DEF)] && $::env(CLOCK_DEF) ne ""}]
 set have_netlist [expr {[info exists ::env(CLOCK_NETLIST)] && $::env(CLOCK_NETLIST) ne ""}]
-set spef [expr {[info exists ::env(CLOCK_SPEF)] ? $::env(CLOCK_SPEF) : ""}]
+set spefs [dict create]
+foreach {corner name} {slow CLOCK_SPEF_SLOW fast CLOCK_SPEF_FAST} {
+  if {[info exists ::env($name)] && $::env($name) ne ""} {
+    dict set spefs $corner $::env($name)
+  }
+}
 if {$have_def == $have_netlist} {
   stop "give exactly one of CLOCK_DEF and CLOCK_NETLIST"
 }
-if {$have_netlist && $spef eq ""} {
-  stop "a netlist needs CLOCK_SPEF"
+if {[dict size $spefs] == 1} {
+  stop "give the SPEF of both corners, or of neither"
 }
-if {!$have_def && $spef eq ""} {
-  stop "no parasitics"
+if {$have_netlist && ![dict size $spefs]} {
+  stop "a netlist needs CLOCK_SPEF_SLOW and CLOCK_SPEF_FAST"
 }
-set inputs [concat $::env(CLOCK_SDC) $::env(CLOCK_SLOW_LIBS) $::env(CLOCK_FAST_LIBS) $::env(CLOCK_LEFS) $spef]
+set inputs [concat $::env(CLOCK_SDC) $::env(CLOCK_SLOW_LIBS) $::env(CLOCK_FAST_LIBS) $::env(CLOCK_LEFS) [dict values $spefs]]
 lappend inputs [expr {$have_def ? $::env(CLOCK_DEF) : $::env(CLOCK_NETLIST)}]
-if {$spef eq ""} {
+if {![dict size $spefs]} {
   if {![info exists ::env(CLOCK_RC)] || $::env(CLOCK_RC) eq ""} {
     stop "CLOCK_RC is not set, and without a SPEF the wires are estimated by it"
   }
@@ -67,8 +73,10 @@ if {[catch {
   }
   set ::clock_tree_built 1
   read_sdc $::env(CLOCK_SDC)
-  if {$spef ne ""} {
-    read_spef $spef
+  if {[dict size $spefs]} {
+    dict for {corner spef} $spefs {
+      read_spef -corner $corner $spef
+    }
   } else {
     source $::env(CLOCK_RC)
     estimate_parasitics -placement
@@ -77,12 +85,12 @@ if {[catch {
   stop "cannot load the design: $error"
 }
 
-# the tree as built, without the derates that slack takes on top
-unset_timing_derate
+# late arrivals with the constraints' derates, as sign-off times the tree
 foreach clock [all_clocks] {
   set_propagated_clock $clock
 }
 report_worst_slack -max
+puts [format "parasitics: %s" [expr {[dict size $spefs] ? "extracted, [join [dict values $spefs] {, }]" : "estimated from the placement"}]]
 
 # rising-edge arrival of each corner at a pin, from the propagated paths
 proc arrivals {pin} {
