@@ -129,10 +129,10 @@ $(FINAL_DIR)/$(TOP).gds: $(FINAL_DIR)/$(TOP).def
 # last repairs on the routed layout against sign-off's parasitics, then its report and gds in place of final's
 ECO_SPEF_DIR ?= build/signoff/$(VARIANT)/pre-eco/parasitics
 
-# the base's mean clk arrival as its eco measures it (slow corner, late derate, sign-off's parasitics before
-# the eco), in run 19. the narrow revision's tree is padded at its root to it, and its clock check holds the
-# two revisions' final layouts within the specification's 0.10 ns.
-ECO_CLOCK_MEAN := $(if $(filter narrow,$(VARIANT)),2.996)
+# the narrow revision's mean clk arrival as its eco measures it (slow corner, late derate, sign-off's
+# parasitics before the eco), in run 20. the base's tree, the earlier one, is padded at its root to it, and
+# the narrow revision's clock check holds the two revisions' final layouts within the specification's 0.10 ns.
+ECO_CLOCK_MEAN := $(if $(filter base,$(VARIANT)),2.705)
 
 eco: $(FINAL_DIR)/$(TOP).gds flow/eco.tcl
 	mkdir -p $(ECO_RESULTS)

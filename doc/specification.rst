@@ -527,7 +527,7 @@ at 40 ns with ``test_mode`` and ``scan_en`` high, and the constraints use the
 clock names ``clk`` and ``apb_clk`` in both modes.
 
 Most flip-flops sit behind root-level clock gates (``sg13g2_slgcp_1`` in
-``rxbb_clock_gate``) placed near the clock root at the die centre: one per
+``rxbb_clock_gate``) placed in a block at the die centre: one per
 correlator cluster of 8 lags, one for the front (input registers, NCO,
 derotators, aligner and fold lanes), one for the CIR store and detector, one
 for the result path and one for the memory self-test. Each SRAM is gated together with its capture
@@ -541,6 +541,19 @@ register-bus request and answer registers of every unit) sit behind local
 gates placed beside their banks. A local gate takes its enable directly from
 nearby flops (``REGISTERED = 0``), because the load is known only in the cycle
 before the edge that performs it.
+
+A trunk of three ``sg13g2_buf_16`` stages, evenly spaced from the ``clk`` pin
+to the gate block about 1 mm north of it, carries the clock to the root gates.
+Its last stage drives the front gate, an ``sg13g2_buf_8`` for the CIR, result
+and self-test gates, two ``sg13g2_buf_8`` in series for the eight correlator
+clusters, and an ``sg13g2_buf_16`` beside the block that is the root of the
+rest of the tree. The front's branch spans the whole die and the clusters'
+branches are the shallowest, so the front gate comes off the trunk one buffer
+earlier than the other gates and the clusters one buffer later. The trunk is
+``dont_touch``. The tree builder makes the branches below the gates and the
+tree below the root buffer. Insertion delay and skew are measured over the
+flops' clock pins at the slow corner with the late derate, on sign-off's
+parasitics of the final layout (``make clock-check``).
 
 Every gate is forced open while its domain's reset is asserted, so that the
 synchronous reset reaches the flops behind it. In ``shift``, ``test_mode``
@@ -587,17 +600,18 @@ registers, so the port reference clock is the block's own clock at its port
 registers, and the chip must deliver the neighbours' clock with the same
 latency. The mean arrival of each corner is handed to integration with each
 revision (integration notes), and the narrow revision must be within 0.10 ns
-of the base's figure at the slow corner. The narrow revision's smaller die
-gives a shorter tree, 0.22 ns earlier than the base's on release 2.0's trial
-layouts. The ECO therefore measures the mean arrival on sign-off's parasitics
-and puts delay cells between the ``clk`` port and the root buffer of the
-narrow revision while its mean is more than 0.05 ns earlier than the base's
-figure, which the flow holds as a setting (``ECO_CLOCK_MEAN``). Each cell is the one
-of ``sg13g2_buf_1``, ``sg13g2_buf_2`` and ``sg13g2_dlygate4sd1_1`` to
-``sg13g2_dlygate4sd3_1`` that lands nearest that figure. A cell at the root delays every
-sink alike, so skew, port budgets and the SRAM clock lead are unchanged. The
-clock check of the narrow revision compares its final layout with the base's
-and fails beyond 0.10 ns. Inside the block, the ADC inputs have 6.01 - 2.4 - 0.18 = 3.43 ns,
+of the base's figure at the slow corner. The two trees come out apart, because
+the tree builder raises a whole tree towards the latency asked for at the
+capture registers (section SRAM read path below), and the narrow revision's
+more so. The ECO therefore measures the mean arrival on sign-off's parasitics
+and puts delay cells between the ``clk`` port and the trunk of the earlier
+revision while its mean is more than 0.05 ns earlier than the other's figure,
+which the flow holds as a setting (``ECO_CLOCK_MEAN``). Each cell is the one of
+``sg13g2_buf_1``, ``sg13g2_buf_2`` and ``sg13g2_dlygate4sd1_1`` to
+``sg13g2_dlygate4sd3_1`` that lands nearest that figure. A cell at the root
+delays every sink alike, so skew, port budgets and the SRAM clock lead are
+unchanged. The clock check of the narrow revision compares its final layout
+with the base's and fails beyond 0.10 ns. Inside the block, the ADC inputs have 6.01 - 2.4 - 0.18 = 3.43 ns,
 the NB inputs 3.13 ns, the front-end outputs 2.83 ns and ``nb_ready`` 3.13 ns,
 which a register at the edge meets (section Floorplan, Pins and port
 registers). The APB ports have 14 ns each way of a 31.25 ns cycle. The APB
@@ -610,7 +624,11 @@ setup at the scan capture flop and 0.18 ns of uncertainty, the path has
 -0.07 ns with no clock offset. Each macro's clock is therefore taken from the
 tree at least 0.45 ns ahead of its capture registers' clock, on a branch that
 the two share until about 0.5 ns above the leaves, which gives about +0.3 ns
-and room for 30 um from the pin to the capture flop. Read data is captured at
+and room for 30 um from the pin to the capture flop. Before the tree is built,
+an ``sg13g2_buf_4`` is placed at each macro's clock pin, driving the macro and,
+through an ``sg13g2_dlygate4sd2_1``, its capture registers. The capture
+registers' clock pins are given a latency of -0.40 ns, so that the builder
+takes the delay cell back out of their branch. Read data is captured at
 the pin with no logic between, and everything after it is a new cycle,
 including the self-test's compare.
 

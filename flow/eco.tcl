@@ -70,8 +70,8 @@ proc clk_mean_arrival {} {
 set mean [clk_mean_arrival]
 utl::info FLW 966 [format "mean clk arrival %.3f ns" $mean]
 
-# the narrow revision's smaller die gives a shorter tree. delay cells between the clk port and the root
-# buffer bring its mean arrival to the base's, so that the chip sees one clock latency for both revisions.
+# the two revisions' trees come out apart. delay cells between the clk port and the trunk bring the
+# earlier one's mean arrival to the other's, so that the chip sees one clock latency for both revisions.
 set pad_target ""
 if {[info exists ::env(ECO_CLOCK_MEAN)] && $::env(ECO_CLOCK_MEAN) ne ""} {
   set pad_target $::env(ECO_CLOCK_MEAN)
@@ -120,7 +120,7 @@ if {$pad_needed} {
     lassign $best cell mean
     $pad swapMaster [$db findMaster $cell]
     $pad setDoNotTouch 1
-    utl::info FLW 968 [format "%s at the clk root: mean arrival %.3f ns against the base's %.3f ns" $cell $mean $pad_target]
+    utl::info FLW 968 [format "%s at the clk root: mean arrival %.3f ns against the other revision's %.3f ns" $cell $mean $pad_target]
     incr index
   }
 }
