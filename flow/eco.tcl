@@ -81,7 +81,22 @@ if {[info exists ::env(ECO_CLOCK_MEAN)] && $::env(ECO_CLOCK_MEAN) ne ""} {
 }
 set pad_needed [expr {$pad_target ne "" && $pad_target - $mean > 0.05}]
 
-if {![misses] && !$pad_needed} {
+# sign-off holds clock pins to 150 ps of slew at the typical corner, about 0.19 ns at the slow one. the
+# builder can leave a far register on a leaf of its own cluster, so such a pin gets a buffer beside it
+set ::clock_slew_bound 0.15
+proc slow_clock_pins {} {
+  set found {}
+  foreach pin [all_registers -edge_triggered -clock_pins] {
+    if {[get_property $pin slew_max] > $::clock_slew_bound} {
+      lappend found $pin
+    }
+  }
+  utl::info FLW 969 [format "%d register clock pins over %.2f ns of slew" [llength $found] $::clock_slew_bound]
+  return $found
+}
+set slow_pins [slow_clock_pins]
+
+if {![misses] && !$pad_needed && ![llength $slow_pins]} {
   utl::info FLW 963 "nothing to repair"
   write_db $::env(ECO_OUT)
   exit
@@ -123,6 +138,20 @@ if {$pad_needed} {
     utl::info FLW 968 [format "%s at the clk root: mean arrival %.3f ns against the other revision's %.3f ns" $cell $mean $pad_target]
     incr index
   }
+}
+
+set index 0
+foreach pin $slow_pins {
+  set box [[sta::sta_to_db_inst [$pin instance]] getBBox]
+  set x [ord::dbu_to_microns [$box xMin]]
+  set y [ord::dbu_to_microns [$box yMax]]
+  set buffer [insert_buffer -load_pins [list $pin] -buffer_cell sg13g2_buf_4 -buffer_name clock_sink_$index \
+    -net_name clock_sink_net_$index -location [list $x $y]]
+  set_dont_touch $buffer
+  incr index
+}
+if {$index} {
+  slow_clock_pins
 }
 
 repair_design
