@@ -206,8 +206,8 @@ revision's ``clk`` arrives 0.019 ns earlier than the base's at the slow corner
 and its ``apb_clk`` 0.003 ns earlier, within the 0.10 ns to which the
 specification holds it. Its tree is padded at its root to the base's mean
 arrival by one delay cell (specification, section Timing budgets), and the
-project's clock check, on the flow's own extraction, reads the narrow mean
-0.033 ns after the base's. A chip can therefore keep one clock latency for
+project's clock check, on sign-off's parasitics with the late derate, reads the
+narrow mean 0.020 ns before the base's (run 20). A chip can therefore keep one clock latency for
 each neighbour with either revision. In release 1.2 the narrow revision's
 ``clk`` arrived 0.187 ns after the base's. Each revision's stand-alone
 constraints count from its own tree. The arrivals move with every new clock
@@ -474,7 +474,10 @@ All figures are measured, from the whole sign-off runs of release 2.0 (run
 corner, hold at the fast and slow corners, both in the functional mode with
 5% OCV. The first two timing rows use the cells' Liberty that sign-off reads
 (revision 0.1.3), and the next two the kit's (revision 0.1.4), from ``make
-kit-timing``. Release 1.2's figures stand beside these in run 19's record.
+kit-timing``. The ``clk`` insertion row is the project's clock check at the
+slow corner with the late derate, on layouts rebuilt from release 2.0's
+commit and sign-off's parasitics of them (run 20). It is over the
+requirements' 3.0 ns in both revisions. Release 1.2's figures stand beside these in run 19's record.
 
 ==============================  ===============================  ===============================
 Figure                          Base (run 19)                    Narrow (run 19)
@@ -491,7 +494,7 @@ setup slack, slow, 0.1.4        +0.327 ns                        +0.199 ns
 hold slack, fast and slow,      +0.053 ns, +0.144 ns             +0.092 ns, +0.147 ns
 0.1.4
 ``clk`` mean arrival, slow      2.853 ns                         2.835 ns
-``clk`` insertion, own script   2.817 ns max, skew 0.299 ns      2.947 ns max, skew 0.364 ns
+``clk`` insertion, late derate   3.202 ns max, skew 0.315 ns      3.309 ns max, skew 0.431 ns
 SRAM clock lead, slow           0.600 to 0.804 ns                0.598 to 0.820 ns
 power at the workload           117.8 mW                         118.6 mW
 idle ratio                      5.99% (4.37 of 73.03 mW)         7.07% (5.21 of 73.63 mW)

@@ -81,6 +81,12 @@ Run    Commit or state             Stage        WNS ns   TNS ns    Hold ns  Over
 19     22b0f3e, narrow             whole run    +0.408   0         +0.102   13,268 (0)      0    2,029,740  65.1%
 19     0d90f27, base, release      whole run    +0.487   0         +0.097   10,809 (0)      0    2,012,034  58.3%
 19     0d90f27, narrow, release    whole run    +0.408   0         +0.102   13,268 (0)      0    2,029,740  65.1%
+20     3d4b43e, base               slack        +0.323   0         +0.058   9,511 (0)       0    n/r        n/r
+20     3d4b43e, base               whole run    +0.457   0         +0.099   9,511 (0)       0    1,991,941  57.9%
+20     3d4b43e, narrow             slack        -0.191   -0.370    +0.061   18,741 (1,101)  0    n/r        n/r
+20     3d4b43e, narrow             whole run    +0.291   0         +0.101   18,741 (1,101)  0    2,029,998  65.1%
+20     e6350d5, base               slack        +0.323   0         +0.058   9,511 (0)       0    n/r        n/r
+20     e6350d5, base               whole run    +0.457   0         +0.100   9,511 (0)       0    1,991,984  57.9%
 =====  ==========================  ===========  =======  ========  =======  ==============  ===  =========  ====
 
 The rows of runs 02 to 04 ran on the working tree of this folder's flow
@@ -116,3 +122,8 @@ whose RTL is commit 55a4a43.
 Run 19's slack rows are sign-off's ``slack`` check on the routed layout before
 the ECO, and its whole-run rows the sign-off runs after it, all from clean
 checkouts; the flow before routing is run 18's, so the overflow is too.
+
+Run 20's slack rows are sign-off's ``slack`` check on the routed layout before
+the ECO, and its whole-run rows the sign-off runs after it, all from clean
+checkouts of the commits named. Its overflow is the final congestion report of
+the first global route, with the edges short of tracks of its final state.
