@@ -87,6 +87,8 @@ Run    Commit or state             Stage        WNS ns   TNS ns    Hold ns  Over
 20     3d4b43e, narrow             whole run    +0.291   0         +0.101   18,741 (1,101)  0    2,029,998  65.1%
 20     e6350d5, base               slack        +0.323   0         +0.058   9,511 (0)       0    n/r        n/r
 20     e6350d5, base               whole run    +0.457   0         +0.100   9,511 (0)       0    1,991,984  57.9%
+20     e6350d5, narrow             slack        -0.191   -0.370    +0.061   18,741 (1,101)  0    n/r        n/r
+20     e6350d5, narrow             whole run    +0.291   0         +0.101   18,741 (1,101)  0    2,029,998  65.1%
 =====  ==========================  ===========  =======  ========  =======  ==============  ===  =========  ====
 
 The rows of runs 02 to 04 ran on the working tree of this folder's flow
