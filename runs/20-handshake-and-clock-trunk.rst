@@ -132,7 +132,7 @@ e6350d5, outside the working copy and with an empty ``build/``, from 20:35
 disk filled with the builds of the attempts above, which were then deleted,
 and the narrow revision was continued in the same checkout from that stage
 with ``make VARIANT=narrow signoff-revision SIGNOFF_ARGS=--record``, which
-ended at 22:30. The base failed one check::
+ended at 22:33. The base failed one check::
 
    SIGNOFF FAIL rxbb-base (not signed off): 28 passed; failed: gatesim; not applicable: lock, frozen, rebuilt, levels, record
    fail final/test=mbist_faults,mbist_faults: fails from seed3: BENCH FAIL: 4 errors, after: ERROR 621894000 T=103456: test 5, bit 7 coupled from address 3 to 9 in the macro of bit 8: MBIST_FAIL 02100, expected 00100
