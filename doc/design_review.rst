@@ -34,7 +34,9 @@ commit that this file belongs to.
      - Gated flops never see the synchronous reset, because the gates' enables
        reset to closed.
      - high
-     - Every gate is forced open while its domain's reset is asserted.
+     - Every gate is forced open while its domain's reset is asserted, except
+       the gates of the APB handshake's held access and response, whose flops
+       have no reset.
      - Four-state reset simulation (``make reset-check``) on the RTL and the
        synthesized netlist, and on the final netlist with its clock tree and
        gates (``make reset-check-final``, every output, runs 09 and 10);

@@ -440,10 +440,8 @@ Resources that meet
      - returns the stored word; the detector waits a cycle
    * - APB read of a result entry at or beyond ``RES_WRITE``
      - returns what the entry holds; the order is free
-   * - APB read of the context being written by an
-     - returns the old or the new word;
-   * - NB estimate
-     - the order is free
+   * - APB read of the context being written by an NB estimate
+     - returns the old or the new word; the order is free
    * - APB pop while a result is being written
      - both take effect; the pop frees at most the results already counted
    * - APB access to the main domain during its reset

@@ -556,12 +556,13 @@ flops' clock pins at the slow corner with the late derate, on sign-off's
 parasitics of the final layout (``make clock-check``).
 
 Every gate is forced open while its domain's reset is asserted, so that the
-synchronous reset reaches the flops behind it. In ``shift``, ``test_mode``
-opens every gate. About 200 flip-flops stay on the ungated clocks: the time
-bases, the scheduler's and window controller's sequencing state, the NB port's
-valid register, the reset logic, both ends of the APB handshake, the
-synchronizers and the interrupt. In the APB domain the register file, the read
-data and the held access are gated.
+synchronous reset reaches the flops behind it, except the gates of the APB
+handshake's held access and response, whose flops have no reset. In ``shift``,
+``test_mode`` opens every gate. About 200 flip-flops stay on the ungated
+clocks: the time bases, the scheduler's and window controller's sequencing
+state, the NB port's valid register, the reset logic, both ends of the APB
+handshake, the synchronizers and the interrupt. In the APB domain the register
+file, the read data and the held access are gated.
 
 Full scan has 16 chains: 15 on ``clk`` and one on ``apb_clk`` (``scan_in[15]``
 to ``scan_out[15]``). They are stitched by location after a first global
