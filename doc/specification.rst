@@ -898,15 +898,18 @@ Release 1.2 change in metal
 
 Release 1.2 holds a write to ``FE_GAIN`` as a requested gain while the front
 end is enabled (interface, section Windows). It is built from commit 4c4fd1a,
-which holds the patches, scripts, digests and targets named in this section.
-Later commits leave them out, because the patches do not apply to the RTL of
-release 2.0. The RTL is frozen at release 1.1, so the change lived in ``eco/``: a patch of the window unit that adds the
-6-bit register ``gain_request`` and loads ``fe_gain`` from it at each edge
-before which ``fe_rx_en`` was low, and a patch of the testbench. Make applies
-them to a copy in ``build/change/src`` and synthesizes the copy as the
-reference for equivalence. The layout of each revision is changed on its
-release 1.1 final database by ``flow/change.tcl`` (``make CHANGE=1 change``),
-with spare cells alone:
+where the patches, scripts, digests and targets named in this section run at
+their own paths. Later commits keep the patches, scripts, digests and sign-off
+configuration in ``eco/release-1.2/`` and their bad inputs in
+``tests/cases/``, outside make and CI, because the patches do not apply to the
+RTL of release 2.0. The RTL is frozen at release 1.1, so the change lived in
+``eco/``: a patch of the window unit that adds the 6-bit register
+``gain_request`` and loads ``fe_gain`` from it at each edge before which
+``fe_rx_en`` was low, and a patch of the testbench. Make applies them to a
+copy in ``build/change/src`` and synthesizes the copy as the reference for
+equivalence. The layout of each revision is changed on its release 1.1 final
+database by ``flow/change.tcl`` (``make CHANGE=1 change``), with spare cells
+alone:
 
 * Each bit's existing next-state logic, which loads a write and otherwise
   holds, now drives a spare flop, the bit's requested gain. Its hold input

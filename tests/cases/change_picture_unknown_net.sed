@@ -1,0 +1,1 @@
+s/^  change_gain_0 /  change_gain_missing_0 /
