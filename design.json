@@ -72,7 +72,7 @@
       "+test=gain",
       "+test=gain_reset",
       "+test=mbist",
-      "+test=mbist_faults +mbist_faults",
+      "+test=mbist_faults +mbist_faults +bist_en_early",
       "+test=mbist_reset"
     ],
     "timescale": "1ns/1ps"

@@ -1050,12 +1050,15 @@ the macro's clock is gated, the edges are counted in periods of the ungated
 clock, taken as the shortest time seen between two edges of the port. A
 violation is an error of the run. This is how the bench checks the order of
 ``BIST_MEN`` and ``BIST_EN`` at a main-domain reset without reaching inside
-the block. The rules start at the first edge at which the port is quiet,
-because every pin is random until the reset has reached the collar.
+the block. The rules start at the first edge at which the port is quiet after
+the bench's power-on reset has been released, because every pin is random
+until the reset has reached the collar, and a random start can show a quiet
+port and then a change of ``BIST_EN`` before that. Once started they stay on
+through later resets.
 
 With the plusarg ``+mbist_faults`` each model counts the rises of its
-``BIST_EN`` from power-on, one per test, and applies one fault in each test to
-the macro of the plan, which it recognises by its instance path:
+``BIST_EN`` from the same edge, one per test, and applies one fault in each
+test to the macro of the plan, which it recognises by its instance path:
 
 =====  =============================  =================
 Tests  Macro                          ``MBIST_FAIL`` bit
@@ -1074,6 +1077,13 @@ macro's bit alone. In test 21 every macro stores a word of all ones at address
 9 with bit 0 clear, which only the solid background finds, and all 19 bits
 must be set. With the kit's models nothing is injected, so that run
 fails.
+
+The same run gives the plusarg ``+bist_en_early``, with which the model of
+fold buffer set 1, lane 2 sees its port A ``BIST_EN`` high from the eighth to
+the ninth edge of its clock, inside the power-on reset, as a random start can
+show it. The pulse must count no test. A model that counted from the first
+quiet edge would apply that macro's plan one test early, and the run would
+fail at test 5.
 
 The self-test runs cover:
 

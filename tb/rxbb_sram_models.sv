@@ -3,7 +3,9 @@
 // One SRAM port pair behind the BIST multiplexer. A fault of the plan is applied to the macro whose instance path
 // holds CHOSEN, during the self-test numbered FIRST_TEST + fault since power-on, when +mbist_faults is given. In test
 // EVERY_TEST every macro stores a word of all ones at address 9 with bit 0 clear, a fault that only the solid
-// background finds, so that a collar whose background is wrong passes that test.
+// background finds, so that a collar whose background is wrong passes that test. With +bist_en_early the chosen macro
+// of the plan that starts at test 1 sees BIST_EN of port A high for one period of its clock in the power-on reset,
+// which must count no test.
 module rxbb_sram_core #(
   parameter int WORDS = 256,
   parameter int BITS = 32,
@@ -55,14 +57,18 @@ module rxbb_sram_core #(
 
   logic [BITS-1:0] memory [WORDS];
 
+  // BIST_EN of port A as the macro sees it, with the pulse of +bist_en_early
+  logic a_early = 1'b0;
+  wire a_en = a_bist_en | a_early;
+
   // bist multiplexer
-  wire a_sel_clk = a_bist_en ? a_bist_clk : a_clk;
-  wire a_sel_men = a_bist_en ? a_bist_men : a_men;
-  wire a_sel_wen = a_bist_en ? a_bist_wen : a_wen;
-  wire a_sel_ren = a_bist_en ? a_bist_ren : a_ren;
-  wire [ADDR_BITS-1:0] a_sel_addr = a_bist_en ? a_bist_addr : a_addr;
-  wire [BITS-1:0] a_sel_din = a_bist_en ? a_bist_din : a_din;
-  wire [BITS-1:0] a_sel_bm = a_bist_en ? a_bist_bm : a_bm;
+  wire a_sel_clk = a_en ? a_bist_clk : a_clk;
+  wire a_sel_men = a_en ? a_bist_men : a_men;
+  wire a_sel_wen = a_en ? a_bist_wen : a_wen;
+  wire a_sel_ren = a_en ? a_bist_ren : a_ren;
+  wire [ADDR_BITS-1:0] a_sel_addr = a_en ? a_bist_addr : a_addr;
+  wire [BITS-1:0] a_sel_din = a_en ? a_bist_din : a_din;
+  wire [BITS-1:0] a_sel_bm = a_en ? a_bist_bm : a_bm;
   wire b_sel_clk = b_bist_en ? b_bist_clk : b_clk;
   wire b_sel_men = b_bist_en ? b_bist_men : b_men;
   wire b_sel_wen = b_bist_en ? b_bist_wen : b_wen;
@@ -74,7 +80,10 @@ module rxbb_sram_core #(
   // fault plan
   bit faults_on = 0;
   bit chosen = 0;
+  bit early_on = 0;
+  int a_early_edges = 0;
   int tests = 0;
+  bit released = 0;
   bit a_armed = 0;
   logic a_en_last = 1'b0;
 
@@ -83,10 +92,28 @@ module rxbb_sram_core #(
     faults_on = $test$plusargs("mbist_faults");
     for (int k = 0; k + CHOSEN.len() <= path.len(); k++)
       if (CHOSEN.len() > 0 && path.substr(k, k + CHOSEN.len() - 1) == CHOSEN) chosen = 1;
+    early_on = chosen && FIRST_TEST == 1 && $test$plusargs("bist_en_early");
+  end
+
+  // the early BIST_EN, from the eighth edge of the port's clock to the ninth: in the power-on reset, and after the
+  // collar has cleared its own BIST_EN from any start
+  always @(posedge a_clk)
+    if (early_on && a_early_edges < 9) begin
+      a_early_edges++;
+      a_early <= a_early_edges == 8;
+      if (a_early_edges == 9 && rxbb.rst_n !== 1'b0) $error("%m: port A's early BIST_EN falls after rst_n has risen");
+    end
+
+  // set once the bench's rst_n, read at the block's port, has been low and then high: by then the main-domain reset
+  // has reached the collar. rxbb_tb is absent where sign-off elaborates the block alone, so the name is the block's.
+  initial begin
+    wait (rxbb.rst_n === 1'b0);
+    wait (rxbb.rst_n === 1'b1);
+    released = 1;
   end
 
   function automatic int fault();
-    if (!faults_on || !a_bist_en) return -1;
+    if (!faults_on || !a_en) return -1;
     if (tests == EVERY_TEST) return 5;
     if (!chosen || tests < FIRST_TEST || tests > FIRST_TEST + 4) return -1;
     return tests - FIRST_TEST;
@@ -149,27 +176,33 @@ module rxbb_sram_core #(
     end
   end
 
-  // one test per rise of BIST_EN once the port has been seen quiet
+  // one test per rise of BIST_EN from the first edge with the port quiet after the power-on reset
   always @(posedge a_sel_clk) begin
-    if (a_armed && a_bist_en === 1'b1 && a_en_last === 1'b0) tests++;
-    a_en_last = a_bist_en;
-    if (a_bist_en === 1'b0 && a_men === 1'b0 && a_bist_men === 1'b0) a_armed = 1;
+    if (a_armed && a_en === 1'b1 && a_en_last === 1'b0) tests++;
+    a_en_last = a_en;
+    if (released && a_en === 1'b0 && a_men === 1'b0 && a_bist_men === 1'b0) a_armed = 1;
   end
 
   // pin rules
-  rxbb_sram_rules #(.NAME("A")) u_rules_a (.clk(a_sel_clk), .bist_en(a_bist_en), .men(a_men), .bist_men(a_bist_men));
-  rxbb_sram_rules #(.NAME("B")) u_rules_b (.clk(b_sel_clk), .bist_en(b_bist_en), .men(b_men), .bist_men(b_bist_men));
+  rxbb_sram_rules #(.NAME("A")) u_rules_a (
+    .clk(a_sel_clk), .released(released), .bist_en(a_en), .men(a_men), .bist_men(a_bist_men)
+  );
+  rxbb_sram_rules #(.NAME("B")) u_rules_b (
+    .clk(b_sel_clk), .released(released), .bist_en(b_bist_en), .men(b_men), .bist_men(b_bist_men)
+  );
 
 endmodule
 
 // No access at the two clock edges before and the two after a change of BIST_EN, and the functional MEN low while
 // BIST_EN is high. The clock may be gated, so the edges are counted in periods of the clock, which is taken as the
-// shortest time seen between two edges. The rules start at the first edge with the port quiet, because every pin is
-// random or unknown until the main-domain reset has reached the collar.
+// shortest time seen between two edges. The rules start at the first edge with the port quiet after the bench's
+// power-on reset has been released, since a random start can show a quiet port and then a change of BIST_EN before
+// the reset reaches the collar, and they stay on through later resets.
 module rxbb_sram_rules #(
   parameter string NAME = "A"
 ) (
   input clk,
+  input released,
   input bist_en,
   input men,
   input bist_men
@@ -186,7 +219,7 @@ module rxbb_sram_rules #(
     access = bist_en ? bist_men : men;
     if (last_edge >= 0 && (period == 0 || $realtime - last_edge < period)) period = $realtime - last_edge;
     last_edge = $realtime;
-    if (!armed && bist_en === 1'b0 && men === 1'b0 && bist_men === 1'b0) armed = 1;
+    if (!armed && released && bist_en === 1'b0 && men === 1'b0 && bist_men === 1'b0) armed = 1;
     if (armed) begin
       if ($isunknown({bist_en, access})) $error("%m: port %s BIST_EN or its access unknown", NAME);
       if (bist_en === 1'b1 && men !== 1'b0) $error("%m: port %s MEN high while BIST_EN is high", NAME);

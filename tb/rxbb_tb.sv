@@ -2480,6 +2480,7 @@ module rxbb_tb;
     power_on();
     configure(16, 3);
     if (!$test$plusargs("mbist_faults")) fail("run without +mbist_faults, so the models inject nothing");
+    if (!$test$plusargs("bist_en_early")) fail("run without +bist_en_early, so no model sees BIST_EN high in reset");
     for (int test = 1; test <= 4 * MBIST_FAULTS_EACH; test++) begin
       expected = 19'd1 << mbist_fault_bit(test);
       mbist_run(fail_bits);
