@@ -1050,11 +1050,13 @@ the macro's clock is gated, the edges are counted in periods of the ungated
 clock, taken as the shortest time seen between two edges of the port. A
 violation is an error of the run. This is how the bench checks the order of
 ``BIST_MEN`` and ``BIST_EN`` at a main-domain reset without reaching inside
-the block. The rules start at the first edge at which the port is quiet after
-the bench's power-on reset has been released, because every pin is random
-until the reset has reached the collar, and a random start can show a quiet
-port and then a change of ``BIST_EN`` before that. Once started they stay on
-through later resets.
+the block. Every pin is random until the reset has reached the collar, and a
+random start can show a quiet port and then a change of ``BIST_EN`` before
+that. The bench holds ``rst_n`` low for at least its first 16 ``clk`` edges,
+and the reset lowers every collar's ``BIST_EN`` by the sixth, so the rules
+start at the first edge at which the port is quiet from the twelfth edge of
+its clock on. The model reads no reset pin, because the macro has none. Once
+started they stay on through later resets.
 
 With the plusarg ``+mbist_faults`` each model counts the rises of its
 ``BIST_EN`` from the same edge, one per test, and applies one fault in each
@@ -1080,8 +1082,8 @@ fails.
 
 The same run gives the plusarg ``+bist_en_early``, with which the model of
 fold buffer set 1, lane 2 sees its port A ``BIST_EN`` high from the eighth to
-the ninth edge of its clock, inside the power-on reset, as a random start can
-show it. The pulse must count no test. A model that counted from the first
+the ninth edge of its clock, inside the power-on reset and before the count
+starts. The pulse must count no test. A model that counted from the first
 quiet edge would apply that macro's plan one test early, and the run would
 fail at test 5.
 

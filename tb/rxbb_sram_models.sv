@@ -81,9 +81,9 @@ module rxbb_sram_core #(
   bit faults_on = 0;
   bit chosen = 0;
   bit early_on = 0;
-  int a_early_edges = 0;
+  int a_edges = 0;
   int tests = 0;
-  bit released = 0;
+  bit settled = 0;
   bit a_armed = 0;
   logic a_en_last = 1'b0;
 
@@ -95,22 +95,16 @@ module rxbb_sram_core #(
     early_on = chosen && FIRST_TEST == 1 && $test$plusargs("bist_en_early");
   end
 
-  // the early BIST_EN, from the eighth edge of the port's clock to the ninth: in the power-on reset, and after the
-  // collar has cleared its own BIST_EN from any start
+  // power-on edges of the port's clock. The bench holds rst_n low for its first 16 clk edges or more, and the reset
+  // lowers the collar's BIST_EN by the sixth, so the count and the rules start at the first quiet edge from the
+  // twelfth on. The model reads no reset of its own, because sign-off also elaborates it alone. The early BIST_EN of
+  // +bist_en_early lies on the eighth and ninth edges, inside the reset and before the count starts.
   always @(posedge a_clk)
-    if (early_on && a_early_edges < 9) begin
-      a_early_edges++;
-      a_early <= a_early_edges == 8;
-      if (a_early_edges == 9 && rxbb.rst_n !== 1'b0) $error("%m: port A's early BIST_EN falls after rst_n has risen");
+    if (a_edges < 12) begin
+      a_edges++;
+      a_early <= early_on && a_edges == 8;
+      settled <= a_edges == 12;
     end
-
-  // set once the bench's rst_n, read at the block's port, has been low and then high: by then the main-domain reset
-  // has reached the collar. rxbb_tb is absent where sign-off elaborates the block alone, so the name is the block's.
-  initial begin
-    wait (rxbb.rst_n === 1'b0);
-    wait (rxbb.rst_n === 1'b1);
-    released = 1;
-  end
 
   function automatic int fault();
     if (!faults_on || !a_en) return -1;
@@ -176,33 +170,33 @@ module rxbb_sram_core #(
     end
   end
 
-  // one test per rise of BIST_EN from the first edge with the port quiet after the power-on reset
+  // one test per rise of BIST_EN from the first quiet edge once settled
   always @(posedge a_sel_clk) begin
     if (a_armed && a_en === 1'b1 && a_en_last === 1'b0) tests++;
     a_en_last = a_en;
-    if (released && a_en === 1'b0 && a_men === 1'b0 && a_bist_men === 1'b0) a_armed = 1;
+    if (settled && a_en === 1'b0 && a_men === 1'b0 && a_bist_men === 1'b0) a_armed = 1;
   end
 
   // pin rules
   rxbb_sram_rules #(.NAME("A")) u_rules_a (
-    .clk(a_sel_clk), .released(released), .bist_en(a_en), .men(a_men), .bist_men(a_bist_men)
+    .clk(a_sel_clk), .settled(settled), .bist_en(a_en), .men(a_men), .bist_men(a_bist_men)
   );
   rxbb_sram_rules #(.NAME("B")) u_rules_b (
-    .clk(b_sel_clk), .released(released), .bist_en(b_bist_en), .men(b_men), .bist_men(b_bist_men)
+    .clk(b_sel_clk), .settled(settled), .bist_en(b_bist_en), .men(b_men), .bist_men(b_bist_men)
   );
 
 endmodule
 
 // No access at the two clock edges before and the two after a change of BIST_EN, and the functional MEN low while
 // BIST_EN is high. The clock may be gated, so the edges are counted in periods of the clock, which is taken as the
-// shortest time seen between two edges. The rules start at the first edge with the port quiet after the bench's
-// power-on reset has been released, since a random start can show a quiet port and then a change of BIST_EN before
-// the reset reaches the collar, and they stay on through later resets.
+// shortest time seen between two edges. The rules start at the first edge with the port quiet once the power-on reset
+// has reached the collar (settled), since a random start can show a quiet port and then a change of BIST_EN before
+// that, and they stay on through later resets.
 module rxbb_sram_rules #(
   parameter string NAME = "A"
 ) (
   input clk,
-  input released,
+  input settled,
   input bist_en,
   input men,
   input bist_men
@@ -219,7 +213,7 @@ module rxbb_sram_rules #(
     access = bist_en ? bist_men : men;
     if (last_edge >= 0 && (period == 0 || $realtime - last_edge < period)) period = $realtime - last_edge;
     last_edge = $realtime;
-    if (!armed && released && bist_en === 1'b0 && men === 1'b0 && bist_men === 1'b0) armed = 1;
+    if (!armed && settled && bist_en === 1'b0 && men === 1'b0 && bist_men === 1'b0) armed = 1;
     if (armed) begin
       if ($isunknown({bist_en, access})) $error("%m: port %s BIST_EN or its access unknown", NAME);
       if (bist_en === 1'b1 && men !== 1'b0) $error("%m: port %s MEN high while BIST_EN is high", NAME);
