@@ -672,7 +672,18 @@ final-eco:
 
 signoff-revision: final-eco
 	status=0; signoff run $(SIGNOFF_CONFIG) -j $(THREADS) $(SIGNOFF_ARGS) --out $(SIGNOFF_OUT)/whole || status=1; \
-	  $(MAKE) -k $(REVISION_CHECKS) || status=1; exit $$status
+	  $(MAKE) revision-checks || status=1; exit $$status
+
+# a failing own check fails the revision unless signoff/pending lists it as CHECK-VARIANT with its figure and
+# reason, so that a release goes on from the best layout past a target that stays missed
+PENDING ?= signoff/pending
+.PHONY: revision-checks
+revision-checks:
+	status=0; for check in $(REVISION_CHECKS); do \
+	  $(MAKE) $$check && continue; \
+	  if grep -q "^$$check-$(VARIANT) " $(PENDING); then echo "$$check: FAIL, listed in $(PENDING) as $$check-$(VARIANT)"; \
+	  else echo "$$check: FAIL"; status=1; fi; \
+	done; exit $$status
 
 
 # release 1.1's pins of each revision, which every later layout keeps
