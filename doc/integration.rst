@@ -7,13 +7,13 @@ the east tenth of the base's die at full height. Both use Metal1 to Metal5
 for signals and TopMetal1 for their supply straps, which are also their supply
 pins. TopMetal2 is left to the chip, which routes its power grid and any
 signals over the block on that layer alone. Every figure below that is marked
-as measured comes from release 2.0, the layouts that ``make signoff`` and
-``make release`` built from clean checkouts of commits 22b0f3e and 0d90f27,
-and from their whole sign-off runs (run 19). Both runs built the same layouts.
-The other figures follow from the flow's settings and hold for every layout of
-the frozen outlines. These notes describe the hand-off of release 2.0, which
-keeps release 1.1's pins, outlines and grid and adds the memory self-test
-(section Changes from release 1.2).
+as measured comes from release 2.1, the layouts that ``make release`` built
+from a clean checkout of commit 61e7e1b, and from their whole sign-off runs
+(run 21). The other figures follow from the flow's settings and hold for every
+layout of the frozen outlines. These notes describe the hand-off of release
+2.1, which keeps release 2.0's pins, outlines, macro places, grid and spare
+array, and mends the APB handshake across a main-domain reset and brings
+``clk`` to the root clock gates on a trunk (section Changes from release 2.0).
 
 Outline
 -------
@@ -35,10 +35,10 @@ full pass (specification, section Outline for freeze). It is smaller than the
 plan's estimate of about 9.1 mm2 of core because the placed area per cell is
 smaller than the plan assumed, not because there are fewer cells. The plan
 counted about 34 um2 a cell (3.4 mm2 for 100,000 cells), and the base's layout
-holds 112,257 placed cells (84,009 synthesized, 2,400 spare cells) in 2.012
-mm2, about 18 um2 a cell (run 19). The narrow revision keeps the base's west edge, height and
-margins and is the widest die on the 0.48 um site grid under 0.9 of the base's
-width.
+holds 110,442 placed cells (83,854 synthesized, 2,400 spare cells) in 1.992
+mm2, about 18 um2 a cell (run 21). The narrow revision keeps the base's west
+edge, height and margins and is the widest die on the 0.48 um site grid under
+0.9 of the base's width.
 
 Supply pins
 -----------
@@ -93,12 +93,12 @@ budgeted at chip level.
 =======  ===============================  ===============================  ======
 Net      Base, static drop (measured)     Narrow, static drop (measured)   Limit
 =======  ===============================  ===============================  ======
-VDD      0.16% (1.94 mV)                  0.18% (2.13 mV)                       3%
-VSS      0.12% (1.41 mV)                  0.14% (1.71 mV)                       3%
+VDD      0.13% (1.56 mV)                  0.15% (1.74 mV)                       3%
+VSS      0.12% (1.49 mV)                  0.11% (1.31 mV)                       3%
 =======  ===============================  ===============================  ======
 
 The drops were computed at the power of the sustained workload
-(``test=workload``) at the typical corner, 117.8 mW in the base and 118.6 mW in
+(``test=workload``) at the typical corner, 116.4 mW in the base and 119.8 mW in
 the narrow revision. The memory test's groups draw less and drop less (section
 Memory test). A grid fed at every point of every strap would read
 lower, so the figures depend on the pitch stated above.
@@ -140,9 +140,9 @@ the other groups kept release 1.0's coordinates. From release 1.1 on the pins
 are a fixed contract: release 1.1's pin list of each revision is committed
 (``eco/rxbb_base_1.1_pins.csv``, ``eco/rxbb_narrow_1.1_pins.csv``), and the
 floorplan check fails any later layout of that revision whose pins differ in
-edge, layer or centre (``make check``). Releases 1.2 and 2.0 keep every pin
-of release 1.1, and from release 2.0 on the flow places the pins from these
-lists before placement.
+edge, layer or centre (``make check``). Releases 1.2, 2.0 and 2.1 keep every
+pin of release 1.1, and from release 2.0 on the flow places the pins from
+these lists before placement.
 The north group lies between 0.55 and 0.85 of the base's die width and the
 south groups between 0.3 and 0.7, as the specification requires, and no
 north or south pin lies in the east tenth, so the narrow revision keeps them
@@ -157,10 +157,10 @@ Clocks and resets
 Port           Edge       Use at chip level
 =============  =========  ==================================================
 ``clk``        south      166.4 MHz (6.0096 ns), the 499.2 MHz chip rate
-                          divided by three. The tree starts at the pin, and
-                          its root is near the die centre. In the narrow
-                          revision one delay cell stands between the pin
-                          and the tree.
+                          divided by three. A trunk of three buffers
+                          carries it from the pin to the root clock gates
+                          near the die centre. In the base one delay cell
+                          stands between the pin and the trunk.
 ``apb_clk``    north      32 MHz (31.25 ns), asynchronous to ``clk``.
 ``rst_n``      south      Active low and asynchronous, followed by a
                           two-flop synchronizer. It must stay low for at
@@ -190,29 +190,28 @@ neighbour (the ADC interface and the NB baseband on ``clk``, the APB master on
 ``apb_clk``) with a latency equal to the block's mean insertion delay at the
 same corner. Sign-off holds every register on a port path to within the
 larger of 3% of the period and 0.5 ns of that mean, and the largest distance
-measured was 0.196 ns in the base and 0.317 ns in the narrow revision.
+measured was 0.213 ns in the base and 0.290 ns in the narrow revision.
 
 ==============  =======================  =======================  =======================  =======================
 Corner          Base ``clk``             Narrow ``clk``           Base ``apb_clk``         Narrow ``apb_clk``
 ==============  =======================  =======================  =======================  =======================
-slow            2.853 ns                 2.835 ns                 0.657 ns                 0.654 ns
-typical         1.826 ns                 1.819 ns                 0.416 ns                 0.412 ns
-fast            1.236 ns                 1.241 ns                 0.270 ns                 0.267 ns
+slow            2.549 ns                 2.576 ns                 0.645 ns                 0.651 ns
+typical         1.641 ns                 1.640 ns                 0.409 ns                 0.410 ns
+fast            1.127 ns                 1.110 ns                 0.267 ns                 0.266 ns
 ==============  =======================  =======================  =======================  =======================
 
 The arrivals were measured in the functional mode with extracted parasitics by
-the whole sign-off runs of release 2.0 (run 19), after the ECOs. The narrow
-revision's ``clk`` arrives 0.019 ns earlier than the base's at the slow corner
-and its ``apb_clk`` 0.003 ns earlier, within the 0.10 ns to which the
-specification holds it. Its tree is padded at its root to the base's mean
+the whole sign-off runs of release 2.1 (run 21), after the ECOs. The narrow
+revision's ``clk`` arrives 0.027 ns after the base's at the slow corner and
+its ``apb_clk`` 0.006 ns after, within the 0.10 ns to which the specification
+holds it. The base's tree is padded at its root to the narrow revision's mean
 arrival by one delay cell (specification, section Timing budgets), and the
-project's clock check, on sign-off's parasitics with the late derate, reads the
-narrow mean 0.020 ns before the base's (run 20). A chip can therefore keep one clock latency for
-each neighbour with either revision. In release 1.2 the narrow revision's
-``clk`` arrived 0.187 ns after the base's. Each revision's stand-alone
-constraints count from its own tree. The arrivals move with every new clock
-tree and must be taken again from the sign-off run of the layout that is
-handed over.
+project's clock check, on sign-off's parasitics with the late derate, reads
+the narrow mean 0.029 ns after the base's (run 21). A chip can therefore keep
+one clock latency for each neighbour with either revision. Each revision's
+stand-alone constraints count from its own tree. The arrivals move with every
+new clock tree and must be taken again from the sign-off run of the layout
+that is handed over.
 
 Hand-off views
 --------------
@@ -334,31 +333,39 @@ segments. The spare cells that the change did not use stay as they were, and
 the next change in metal can use them; the groups that this one used are
 listed in run 15's record.
 
-Changes from release 1.2
+Changes from release 2.0
 ------------------------
 
-Release 2.0 is a new layout of both revisions from new RTL, so every mask
+Release 2.1 is a new layout of both revisions from new RTL, so every mask
 layer is new. For the chip it changes the following, and nothing else:
 
-* No pin has moved. Each revision's pins are placed from its committed release
-  1.1 pin list before placement, and the floorplan check fails a layout whose
-  pins differ from it in edge, layer or centre. The outlines, the supply
-  straps and the macro places are release 1.1's.
-* Each revision's clock latency is new (section Port reference clock), and
-  the narrow revision's ``clk`` now arrives within 0.02 ns of the base's at the
-  slow corner, so a chip can keep one latency for each neighbour with
-  either revision. The timing models and stand-alone constraints of release
-  1.2 do not apply to release 2.0.
-* Three registers are new in the main domain: ``MBIST_CTRL``,
-  ``MBIST_STATUS`` and ``MBIST_FAIL`` (section Memory test). ``nb_ready`` is
-  held low while a test runs.
-* Release 1.2's rule for ``FE_GAIN``, a write held while ``fe_rx_en`` is high,
-  is now in the RTL, so both revisions behave as release 1.2 did, and no spare
-  cell is used. The spare array has 160 groups (2,400 cells) with the same
-  scheme and names, six of them beside the port registers of the west, east
-  and north edges.
-* Power at the workload, the idle ratio and the IR drop are given in the table
-  at the end of these notes, beside release 1.2's.
+* The APB handshake across a main-domain reset is mended. In release 2.0 a
+  write that ended with ``apb_slverr`` after a short main-domain reset could
+  still be performed, and a read answered just before such a reset could end
+  normally with data 0. In release 2.1 an access that a main-domain reset
+  ends with ``apb_slverr`` has no effect and reads 0, and one that the main
+  domain answered before its reset took effect ends normally, a read with the
+  stored value (interface document, sections APB access and Resources that
+  meet). A write that ends normally may have taken effect before the reset,
+  which then clears it.
+* A trunk of three buffers carries ``clk`` from its pin to the root clock
+  gates (specification, sections Clocks, resets and modes, and Timing
+  budgets), which lowers the insertion delay. The longest ``clk`` insertion
+  at the slow corner with the 5% late derate on sign-off's parasitics is
+  2.899 ns in the base and 3.010 ns in the narrow revision (release 2.0:
+  3.202 and 3.309 ns). The narrow revision's stays a miss against the
+  requirements' 3.0 ns. The delay cell at the ``clk`` root is now in the base
+  and no longer in the narrow revision.
+* Each revision's clock latency is new (section Port reference clock), 0.304
+  ns earlier than release 2.0's at the slow corner in the base and 0.259 ns
+  in the narrow revision. The timing models and stand-alone constraints of
+  release 2.0 do not apply to release 2.1.
+* The pins, outlines, supply straps, macro places and spare array are release
+  2.0's. The spare array has 160 groups (2,400 cells), six of them beside the
+  port registers of the west, east and north edges, and none is used.
+  Release 1.2's rule for ``FE_GAIN``, a write held while ``fe_rx_en`` is
+  high, has been in the RTL since release 2.0, so both revisions behave as
+  release 1.2 did.
 
 Fill and density
 ----------------
@@ -428,25 +435,25 @@ Power and IR drop. The macros are tested in four groups so that no region
 draws more macro power than the fold column does in the function: group 0 is
 fold set 0, group 1 fold set 1, group 2 CIR slots 0 and 2 with both context
 macros, and group 3 CIR slots 1 and 3 with the results. Each group's power and
-static IR drop were computed on the final layouts of release 2.0 (``make
-ir-groups``, run 19) at the typical corner, with the group's macros at one
+static IR drop were computed on the final layouts of release 2.1 (``make
+ir-groups``, run 21) at the typical corner, with the group's macros at one
 access a cycle and the rest of the block at its idle activity:
 
 =====  ===========================================  =========  ==========  =========  ==========
 Group  Macros                                       Base       Base drop   Narrow     Narrow
                                                     power      VDD, VSS    power      drop
 =====  ===========================================  =========  ==========  =========  ==========
-0      fold set 0, lanes 0 to 5                     58.5 mW    0.095%,     59.7 mW    0.104%,
-                                                               0.092%                 0.099%
-1      fold set 1, lanes 0 to 5                     58.5 mW    0.094%,     59.7 mW    0.104%,
-                                                               0.092%                 0.099%
-2      CIR slots 0 and 2, context words A and B     48.2 mW    0.094%,     49.4 mW    0.104%,
-                                                               0.092%                 0.101%
-3      CIR slots 1 and 3, results                   54.5 mW    0.094%,     55.8 mW    0.104%,
-                                                               0.092%                 0.099%
+0      fold set 0, lanes 0 to 5                     57.8 mW    0.110%,     58.9 mW    0.120%,
+                                                               0.093%                 0.104%
+1      fold set 1, lanes 0 to 5                     57.8 mW    0.112%,     58.9 mW    0.120%,
+                                                               0.092%                 0.104%
+2      CIR slots 0 and 2, context words A and B     47.5 mW    0.110%,     48.6 mW    0.120%,
+                                                               0.092%                 0.104%
+3      CIR slots 1 and 3, results                   53.8 mW    0.110%,     54.9 mW    0.120%,
+                                                               0.092%                 0.105%
 =====  ===========================================  =========  ==========  =========  ==========
 
-The sustained workload draws 117.8 mW (base) and 118.6 mW (narrow) on the same
+The sustained workload draws 116.4 mW (base) and 119.8 mW (narrow) on the same
 layouts.
 
 Every group draws about half of the sustained workload's power or less, so the
@@ -469,37 +476,37 @@ shift never switches a macro into its test mode.
 Figures of the two revisions
 ----------------------------
 
-All figures are measured, from the whole sign-off runs of release 2.0 (run
-19) and the project's own checks on the same layouts. Setup is at the slow
+All figures are measured, from the whole sign-off runs of release 2.1 (run
+21) and the project's own checks on the same layouts. Setup is at the slow
 corner, hold at the fast and slow corners, both in the functional mode with
 5% OCV. The first two timing rows use the cells' Liberty that sign-off reads
 (revision 0.1.3), and the next two the kit's (revision 0.1.4), from ``make
-kit-timing``. The ``clk`` insertion row is the project's clock check at the
-slow corner with the late derate, on layouts rebuilt from release 2.0's
-commit and sign-off's parasitics of them (run 20). It is over the
-requirements' 3.0 ns in both revisions. Release 1.2's figures stand beside these in run 19's record.
+kit-timing``. The ``clk`` insertion row and the SRAM clock lead are the
+project's clock check at the slow corner with the late derate, on sign-off's
+parasitics. The narrow revision's insertion is over the requirements' 3.0 ns
+and stays open as a miss. Release 2.0's figures are in run 19's record.
 
 ==============================  ===============================  ===============================
-Figure                          Base (run 19)                    Narrow (run 19)
+Figure                          Base (run 21)                    Narrow (run 21)
 ==============================  ===============================  ===============================
 die                             3,194.88 x 2,007.18 um           2,875.20 x 2,007.18 um
 core                            3,164.16 x 1,976.94 um           2,844.48 x 1,976.94 um
-utilization, macros included    58.3%                            65.1%
-placed standard cells           112,257 (2.012 mm2)              113,616 (2.030 mm2)
+utilization, macros included    57.9%                            65.1%
+placed standard cells           110,442 (1.992 mm2)              113,754 (2.030 mm2)
 spare cells                     2,400 in 160 groups, none used   the base's 2,400, by name
-setup slack, slow, 0.1.3        +0.487 ns                        +0.408 ns
-hold slack, fast and slow,      +0.097 ns, +0.159 ns             +0.102 ns, +0.160 ns
+setup slack, slow, 0.1.3        +0.457 ns                        +0.291 ns
+hold slack, fast and slow,      +0.100 ns, +0.205 ns             +0.101 ns, +0.272 ns
 0.1.3
-setup slack, slow, 0.1.4        +0.327 ns                        +0.199 ns
-hold slack, fast and slow,      +0.053 ns, +0.144 ns             +0.092 ns, +0.147 ns
+setup slack, slow, 0.1.4        +0.350 ns                        +0.160 ns
+hold slack, fast and slow,      +0.089 ns, +0.189 ns             +0.091 ns, +0.257 ns
 0.1.4
-``clk`` mean arrival, slow      2.853 ns                         2.835 ns
-``clk`` insertion, late derate   3.202 ns max, skew 0.315 ns      3.309 ns max, skew 0.431 ns
-SRAM clock lead, slow           0.600 to 0.804 ns                0.598 to 0.820 ns
-power at the workload           117.8 mW                         118.6 mW
-idle ratio                      5.99% (4.37 of 73.03 mW)         7.07% (5.21 of 73.63 mW)
-static IR drop, VDD and VSS     0.16%, 0.12%                     0.18%, 0.14%
-memory test, largest group      58.5 mW, 0.095%                  59.7 mW, 0.104%
+``clk`` mean arrival, slow      2.549 ns                         2.576 ns
+``clk`` insertion, late derate  2.899 ns max, skew 0.435 ns      3.010 ns max, skew 0.487 ns
+SRAM clock lead, slow           0.639 to 0.857 ns                0.744 to 0.940 ns
+power at the workload           116.4 mW                         119.8 mW
+idle ratio                      5.07% (3.62 of 71.35 mW)         6.72% (5.02 of 74.63 mW)
+static IR drop, VDD and VSS     0.13%, 0.12%                     0.15%, 0.11%
+memory test, largest group      57.8 mW, 0.112%                  58.9 mW, 0.120%
 signal pins                     277, release 1.1's               277, release 1.1's, east edge
                                                                  moved from the base
 ==============================  ===============================  ===============================
