@@ -89,6 +89,10 @@ Run    Commit or state             Stage        WNS ns   TNS ns    Hold ns  Over
 20     e6350d5, base               whole run    +0.457   0         +0.100   9,511 (0)       0    1,991,984  57.9%
 20     e6350d5, narrow             slack        -0.191   -0.370    +0.061   18,741 (1,101)  0    n/r        n/r
 20     e6350d5, narrow             whole run    +0.291   0         +0.101   18,741 (1,101)  0    2,029,998  65.1%
+21     61e7e1b, base, release      slack        +0.323   0         +0.058   9,511 (0)       0    n/r        n/r
+21     61e7e1b, base, release      whole run    +0.457   0         +0.100   9,511 (0)       0    1,991,984  57.9%
+21     61e7e1b, narrow, release    slack        -0.191   -0.370    +0.061   18,741 (1,101)  0    n/r        n/r
+21     61e7e1b, narrow, release    whole run    +0.291   0         +0.101   18,741 (1,101)  0    2,029,998  65.1%
 =====  ==========================  ===========  =======  ========  =======  ==============  ===  =========  ====
 
 The rows of runs 02 to 04 ran on the working tree of this folder's flow
@@ -129,3 +133,6 @@ Run 20's slack rows are sign-off's ``slack`` check on the routed layout before
 the ECO, and its whole-run rows the sign-off runs after it, all from clean
 checkouts of the commits named. Its overflow is the final congestion report of
 the first global route, with the edges short of tracks of its final state.
+
+Run 21 is ``make release`` on a clean checkout of the commit named. Its
+final DEF and GDS equal run 20's, so its overflow is run 20's too.
