@@ -110,7 +110,7 @@ $(PLACED_DEF): $(RESULTS)/3_place.odb
 $(RESULTS)/4_cts.odb: $(RESULTS)/3_place.odb flow/cts_pre.tcl flow/cts.tcl flow/macro_clocks.tcl
 	$(TIME) $(PNR_MAKE) do-cts
 
-$(RESULTS)/5_route.odb: $(RESULTS)/4_cts.odb flow/long_nets.tcl
+$(RESULTS)/5_route.odb: $(RESULTS)/4_cts.odb flow/long_nets.tcl flow/rc.tcl flow/global_route_pre.tcl
 	$(TIME) $(PNR_MAKE) do-route
 
 $(RESULTS)/6_final.odb: $(RESULTS)/5_route.odb
@@ -130,9 +130,9 @@ $(FINAL_DIR)/$(TOP).gds: $(FINAL_DIR)/$(TOP).def
 ECO_SPEF_DIR ?= build/signoff/$(VARIANT)/pre-eco/parasitics
 
 # the narrow revision's mean clk arrival as its eco measures it (slow corner, late derate, sign-off's
-# parasitics before the eco), in run 20. the base's tree, the earlier one, is padded at its root to it, and
+# parasitics before the eco), in run 22. the base's tree, the earlier one, is padded at its root to it, and
 # the narrow revision's clock check holds the two revisions' final layouts within the specification's 0.10 ns.
-ECO_CLOCK_MEAN := $(if $(filter base,$(VARIANT)),2.705)
+ECO_CLOCK_MEAN := $(if $(filter base,$(VARIANT)),2.564)
 
 eco: $(FINAL_DIR)/$(TOP).gds flow/eco.tcl
 	mkdir -p $(ECO_RESULTS)

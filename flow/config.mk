@@ -117,9 +117,17 @@ export SLEW_MARGIN = 20
 export CAP_MARGIN = 20
 endif
 
+# the placer weighs congestion against every track of a layer, while global routing keeps 39 of the 64
+# tracks that a gcell of Metal2 to Metal5 holds after the adjustments in fastroute.tcl. the narrow
+# revision's placement, whose routes overflow the adjusted capacity about twice as much as the base's,
+# makes room for wires at that share
+ifeq ($(NARROW),1)
+export GLOBAL_PLACEMENT_ARGS = -routability_target_rc_metric 0.61
+endif
+
 # routing, signals on Metal2 to Metal5 above the Metal1 pins and rails
 export MIN_ROUTING_LAYER = Metal2
 export MAX_ROUTING_LAYER = Metal5
 export FASTROUTE_TCL = $(FLOW_DIR)fastroute.tcl
-export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)long_nets.tcl
+export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)global_route_pre.tcl
 export FILL_CELLS = sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1
