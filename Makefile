@@ -638,8 +638,8 @@ ci-narrow: ci-place
 # SIGNOFF_ARGS=--release holds the runs to the release bars.
 SIGNOFF_RECORD ?=
 SIGNOFF_ARGS ?= $(SIGNOFF_RECORD)
-REVISION_CHECKS = check check-pins-bad clock-check reset-check reset-check-final scan-check idle-ratio ir-groups ir-groups-bad \
-	equiv kit-timing timing-agree timing-agree-bad congestion-report
+REVISION_CHECKS = setup-before-eco setup-before-eco-bad check check-pins-bad clock-check reset-check reset-check-final scan-check \
+	idle-ratio ir-groups ir-groups-bad equiv kit-timing timing-agree timing-agree-bad congestion-report
 ifeq ($(VARIANT),narrow)
 REVISION_CHECKS += narrow-check equiv-base clock-check-base-bad
 endif
@@ -673,6 +673,25 @@ final-eco:
 signoff-revision: final-eco
 	status=0; signoff run $(SIGNOFF_CONFIG) -j $(THREADS) $(SIGNOFF_ARGS) --out $(SIGNOFF_OUT)/whole || status=1; \
 	  $(MAKE) revision-checks || status=1; exit $$status
+
+# the routed layout before the eco must meet setup within the specification's 0.10 ns, over every mode and
+# corner of sign-off's first timing run, so that the eco repairs a residue only
+SETUP_BEFORE_ECO = python3 scripts/setup_before_eco.py --limit 0.10
+SETUP_BEFORE_ECO_BAD := $(VERIF)/setup_before_eco_bad
+.PHONY: setup-before-eco setup-before-eco-bad
+setup-before-eco:
+	$(SETUP_BEFORE_ECO) $(SIGNOFF_OUT)/pre-eco/report.json
+
+# it must fail on release 2.1's narrow figures, on a line it cannot read and on a missing report
+setup-before-eco-bad:
+	mkdir -p $(SETUP_BEFORE_ECO_BAD)
+	$(call expect_fail,$(SETUP_BEFORE_ECO) tests/cases/pre_eco_narrow_2.1.json,setup-before-eco-narrow-2.1,FAIL: worst setup -0.191 ns)
+	sed -f tests/cases/pre_eco_garbled.sed tests/cases/pre_eco_narrow_2.1.json > $(SETUP_BEFORE_ECO_BAD)/garbled.json
+	if cmp -s tests/cases/pre_eco_narrow_2.1.json $(SETUP_BEFORE_ECO_BAD)/garbled.json; then \
+	  echo "setup-before-eco-garbled: tests/cases/pre_eco_garbled.sed changed nothing"; exit 1; fi
+	$(call expect_fail,$(SETUP_BEFORE_ECO) $(SETUP_BEFORE_ECO_BAD)/garbled.json,setup-before-eco-garbled,FAIL: item setup/shift/slow_1p08V_125C not understood)
+	$(call expect_fail,$(SETUP_BEFORE_ECO) $(SETUP_BEFORE_ECO_BAD)/missing.json,setup-before-eco-missing,FAIL: cannot read)
+	echo "setup-before-eco-bad: all three bad inputs failed"
 
 # a failing own check fails the revision unless signoff/pending lists it as CHECK-VARIANT with its figure and
 # reason, so that a release goes on from the best layout past a target that stays missed

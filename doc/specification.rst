@@ -660,7 +660,23 @@ routing, every signal net whose driver is a logic gate, inverter or register
 of drive 1 or 2, with a load more than 250 um (Manhattan) from the driver and
 a slew over 0.5 ns in the placement estimate, gets an ``sg13g2_buf_4`` beside
 the driver, which repair sizes later. The routed layout must meet setup
-within 0.10 ns before the ECO.
+within 0.10 ns before the ECO, and ``make signoff`` fails where it does not
+and ``signoff/pending`` does not list the miss (``make setup-before-eco``, on
+sign-off's first timing run).
+
+Wire values at global routing. The flow platform's wire values are fitted to
+other designs, and give Metal5 0.086 fF/um where sign-off's extraction of this
+block's routed layouts gives 0.156 fF/um. A weak driver's net that global
+routing leads round a macro on Metal5 therefore reads light to the repairs
+after global routing. Global routing and its repairs take capacitance per
+layer fitted by least squares to sign-off's extraction of 40,000 routed nets
+(``flow/rc.tcl``): 0.169, 0.182, 0.179 and 0.156 fF/um on Metal2 to Metal5,
+scaled as sign-off scales each corner (1.12 at the slow corner, 0.88 at the
+fast one). The platform's resistance, about six times the extraction's, is
+kept. With the extraction's resistance, global routing led a 1,800 um clock net of the base's front-end branch 1,000 um
+further round on Metal5, and skew passed 0.6 ns. The weak drivers above are
+still chosen on the platform's values, against which their slew limit was
+set.
 
 Placed timing at the slow corner, with scan flops, clock gates, OCV and
 uncertainty in, must be within 5% of the period (WNS of -0.30 ns or better)
@@ -827,7 +843,11 @@ because the base's repair buffers were fitted to the base's placement, and it
 stores a setting of the router that holds every later repair to sizes and
 buffers, so that the logic stays the base's. Its repairs use wider margins
 than the base's (0.5 ns of setup, 20% of slew and capacitance), because its
-denser routing departs further from the flow's estimate (run 10). The sign-off
+denser routing departs further from the flow's estimate (run 10). The placer
+weighs congestion against every track of a layer, while global routing keeps
+39 of the 64 tracks of a gcell on Metal2 to Metal5 after its layer
+adjustments, so the narrow revision's placement makes room for wires up to
+0.61 of the placer's capacity. The sign-off
 configuration ``signoff/rxbb_narrow.toml`` keeps the base's limits and freezes
 the logic, the ports and the pin order against the base's final layout.
 
