@@ -134,11 +134,12 @@ ECO_SPEF_DIR ?= build/signoff/$(VARIANT)/pre-eco/parasitics
 # the narrow revision's clock check holds the two revisions' final layouts within the specification's 0.10 ns.
 ECO_CLOCK_MEAN := $(if $(filter base,$(VARIANT)),2.564)
 
-eco: $(FINAL_DIR)/$(TOP).gds flow/eco.tcl
+eco: $(FINAL_DIR)/$(TOP).gds flow/eco.tcl flow/rc.tcl
 	mkdir -p $(ECO_RESULTS)
 	cp $(RESULTS)/6_final.sdc $(ECO_RESULTS)/6_1_fill.sdc
 	ECO_IN=$(CURDIR)/$(RESULTS)/6_final.odb ECO_OUT=$(CURDIR)/$(ECO_RESULTS)/6_1_fill.odb ECO_SDC=$(CURDIR)/$(FUNC_SDC) \
-	ECO_RC=$(FLOW_HOME)/platforms/ihp-sg13g2/setRC.tcl ECO_FILL_CELLS="sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1" \
+	ECO_RC=$(FLOW_HOME)/platforms/ihp-sg13g2/setRC.tcl ECO_WIRE_RC=$(CURDIR)/flow/rc.tcl \
+	PLATFORM_DIR=$(FLOW_HOME)/platforms/ihp-sg13g2 ECO_FILL_CELLS="sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1" \
 	ECO_SPEF_SLOW=$(CURDIR)/$(ECO_SPEF_DIR)/slow_1p08V_125C.spef ECO_SPEF_FAST=$(CURDIR)/$(ECO_SPEF_DIR)/fast_1p32V_m40C.spef \
 	ECO_SLOW_LIBS="$(CELL_SLOW_LIB) $(MACRO_SLOW_LIBS)" \
 	ECO_FAST_LIBS="$(CELL_FAST_LIB) $(MACRO_FAST_LIBS)" \
@@ -656,9 +657,10 @@ signoff:
 	status=0; $(MAKE) VARIANT=base signoff-revision || status=1; \
 	  $(MAKE) VARIANT=narrow signoff-revision || status=1; exit $$status
 
-# a release: both revisions signed off to the release bars from a clean checkout, and their hand-off views
+# a release: both revisions signed off to the release bars from a clean checkout, and their hand-off views.
+# SIGNOFF_RECORD=--record writes the record from the release's own runs
 release:
-	$(MAKE) signoff SIGNOFF_ARGS=--release
+	$(MAKE) signoff SIGNOFF_ARGS="--release $(SIGNOFF_RECORD)"
 	$(MAKE) VARIANT=base handoff handoff-sdc-check
 	$(MAKE) VARIANT=narrow handoff handoff-sdc-check
 

@@ -1,11 +1,11 @@
 # routed layout, timed on sign-off's parasitics
-foreach name {ECO_IN ECO_OUT ECO_SDC ECO_RC ECO_SPEF_SLOW ECO_SPEF_FAST ECO_SLOW_LIBS ECO_FAST_LIBS ECO_KIT_SLOW_LIBS
+foreach name {ECO_IN ECO_OUT ECO_SDC ECO_RC ECO_WIRE_RC ECO_SPEF_SLOW ECO_SPEF_FAST ECO_SLOW_LIBS ECO_FAST_LIBS ECO_KIT_SLOW_LIBS
   ECO_KIT_FAST_LIBS ECO_FILL_CELLS} {
   if {![info exists ::env($name)] || $::env($name) eq ""} {
     utl::error FLW 960 "$name is not set"
   }
 }
-foreach file [concat $::env(ECO_IN) $::env(ECO_SDC) $::env(ECO_RC) $::env(ECO_SPEF_SLOW) $::env(ECO_SPEF_FAST) \
+foreach file [concat $::env(ECO_IN) $::env(ECO_SDC) $::env(ECO_RC) $::env(ECO_WIRE_RC) $::env(ECO_SPEF_SLOW) $::env(ECO_SPEF_FAST) \
   $::env(ECO_SLOW_LIBS) $::env(ECO_FAST_LIBS) $::env(ECO_KIT_SLOW_LIBS) $::env(ECO_KIT_FAST_LIBS)] {
   if {![file readable $file]} {
     utl::error FLW 961 "cannot read $file"
@@ -102,13 +102,57 @@ if {![misses] && !$pad_needed && ![llength $slow_pins]} {
   exit
 }
 
-# instances as they stand, to find what the repair touched
+# instances as they stand, to find what a repair touched
 set block [ord::get_db_block]
-set before [dict create]
-foreach inst [$block getInsts] {
-  dict set before [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation]]
+proc placed_cells {} {
+  set cells [dict create]
+  foreach inst [[ord::get_db_block] getInsts] {
+    dict set cells [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation]]
+  }
+  return $cells
 }
 
+# only new and resized cells move in legalization, and the nets of every cell that is new, resized or
+# moved lose their wires, for the router to redo
+proc route_changes {before} {
+  set block [ord::get_db_block]
+  set locked {}
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $before $name] &&
+        [lindex [dict get $before $name] 0] eq [[$inst getMaster] getName]} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+  }
+  detailed_placement
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
+  set touched [dict create]
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    set now [list [[$inst getMaster] getName] {*}[$inst getLocation]]
+    if {[dict exists $before $name] && [dict get $before $name] eq $now} continue
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && ![$net isSpecial]} {
+        dict set touched [$net getName] $net
+      }
+    }
+  }
+  dict for {name net} $touched {
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+    }
+  }
+  utl::info FLW 964 "[dict size $touched] nets rerouted"
+  global_route -end_incremental
+  detailed_route -droute_end_iter 64 -verbose 1
+}
+
+set before [placed_cells]
 remove_fillers
 global_route -start_incremental
 
@@ -157,44 +201,22 @@ if {$index} {
 repair_design
 repair_timing -setup_margin $::setup_margin -hold_margin $::hold_margin -repair_tns 100
 
-# only new and resized cells move in legalization
-set locked {}
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $before $name] &&
-      [lindex [dict get $before $name] 0] eq [[$inst getMaster] getName]} {
-    $inst setPlacementStatus LOCKED
-    lappend locked $inst
-  }
-}
-detailed_placement
-foreach inst $locked {
-  $inst setPlacementStatus PLACED
-}
+route_changes $before
 
-# nets of every cell that is new, resized or moved lose their wires, for the router to redo
-set touched [dict create]
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  set now [list [[$inst getMaster] getName] {*}[$inst getLocation]]
-  if {[dict exists $before $name] && [dict get $before $name] eq $now} continue
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if {$net ne "NULL" && ![$net isSpecial]} {
-      dict set touched [$net getName] $net
-    }
-  }
+# the router can lead a net that it reroutes round the congestion far round a macro, past what its driver
+# may carry: in run 22 a net of 511 um came back at 2,268 um and 311 fF on an sg13g2_buf_1. the wires are
+# estimated again from their routes with the fitted capacitance, and drivers that now miss a limit are
+# repaired and routed once more
+source $::env(ECO_WIRE_RC)
+estimate_parasitics -global_routing
+set electrical [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count] + [sta::max_fanout_violation_count]}]
+utl::info FLW 987 "$electrical slew, capacitance or fanout misses on the routed wires"
+if {$electrical} {
+  set before [placed_cells]
+  global_route -start_incremental
+  repair_design
+  route_changes $before
 }
-dict for {name net} $touched {
-  set wire [$net getWire]
-  if {$wire ne "NULL"} {
-    odb::dbWire_destroy $wire
-  }
-}
-utl::info FLW 964 "[dict size $touched] nets rerouted"
-
-global_route -end_incremental
-detailed_route -droute_end_iter 64 -verbose 1
 check_antennas
 filler_placement $::env(ECO_FILL_CELLS)
 global_connect

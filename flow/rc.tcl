@@ -17,7 +17,7 @@ close $platform_rc
 foreach {corner scale} {slow 1.12 kit_slow 1.12 fast 0.88 kit_fast 0.88} {
   dict for {layer capacitance} $layer_capacitance {
     if {![dict exists $layer_resistance $layer]} {
-      utl::error FLW 970 "no resistance of $layer in the platform's wire values"
+      utl::error FLW 986 "no resistance of $layer in the platform's wire values"
     }
     set_layer_rc -corner $corner -layer $layer -resistance [dict get $layer_resistance $layer] \
       -capacitance [expr {$capacitance * $scale * 1e-3}]
