@@ -206,7 +206,7 @@ route_changes $before
 # the router can lead a net that it reroutes round the congestion far round a macro, past what its driver
 # may carry: in run 22 a net of 511 um came back at 2,268 um and 311 fF on an sg13g2_buf_1. the wires are
 # estimated again from their routes with the fitted capacitance, and drivers that now miss a limit are
-# repaired and routed once more
+# repaired, timing with them, and routed once more
 source $::env(ECO_WIRE_RC)
 estimate_parasitics -global_routing
 set electrical [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count] + [sta::max_fanout_violation_count]}]
@@ -215,6 +215,7 @@ if {$electrical} {
   set before [placed_cells]
   global_route -start_incremental
   repair_design
+  repair_timing -setup_margin $::setup_margin -hold_margin $::hold_margin -repair_tns 100
   route_changes $before
 }
 check_antennas
