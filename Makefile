@@ -658,9 +658,9 @@ signoff:
 	  $(MAKE) VARIANT=narrow signoff-revision || status=1; exit $$status
 
 # a release: both revisions signed off to the release bars from a clean checkout, and their hand-off views.
-# SIGNOFF_RECORD=--record writes the record from the release's own runs
+# sign-off refuses to write the record in a release run, so make signoff SIGNOFF_RECORD=--record comes first
 release:
-	$(MAKE) signoff SIGNOFF_ARGS="--release $(SIGNOFF_RECORD)"
+	$(MAKE) signoff SIGNOFF_ARGS=--release
 	$(MAKE) VARIANT=base handoff handoff-sdc-check
 	$(MAKE) VARIANT=narrow handoff handoff-sdc-check
 
