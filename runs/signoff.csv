@@ -2,19 +2,19 @@ name,figure,value
 rxbb-base,bench_correlation_cycles,1007
 rxbb-base,bench_idle_end_ns,37710
 rxbb-base,bench_idle_start_ns,13670
-rxbb-base,cell_area_um2,1.99198e+06
+rxbb-base,cell_area_um2,2.04053e+06
 rxbb-base,core_area_um2,6.25535e+06
 rxbb-base,die_area_um2,6.4127e+06
 rxbb-base,excepted_endpoints,524
 rxbb-base,exceptions,10
-rxbb-base,hold_slack_ns,0.099698
+rxbb-base,hold_slack_ns,0.09869
 rxbb-base,max_delays_ns,99.4471
 rxbb-base,period_ns,6.0096
-rxbb-base,power_mw,116.445
-rxbb-base,setup_slack_ns,0.456823
+rxbb-base,power_mw,117.543
+rxbb-base,setup_slack_ns,0.513606
 rxbb-base,synth_cells,83854
 rxbb-base,timed_endpoints,88665
-rxbb-base,wire_length_um,8.1623e+06
+rxbb-base,wire_length_um,8.1808e+06
 rxbb-eco-base,bench_correlation_cycles,1007
 rxbb-eco-base,bench_idle_end_ns,37710
 rxbb-eco-base,bench_idle_start_ns,13670
@@ -50,19 +50,19 @@ rxbb-eco-narrow,wire_length_um,7.6659e+06
 rxbb-narrow,bench_correlation_cycles,1007
 rxbb-narrow,bench_idle_end_ns,37710
 rxbb-narrow,bench_idle_start_ns,13670
-rxbb-narrow,cell_area_um2,2.03e+06
+rxbb-narrow,cell_area_um2,2.0598e+06
 rxbb-narrow,core_area_um2,5.62337e+06
 rxbb-narrow,die_area_um2,5.77104e+06
 rxbb-narrow,excepted_endpoints,524
 rxbb-narrow,exceptions,10
-rxbb-narrow,hold_slack_ns,0.10143
+rxbb-narrow,hold_slack_ns,0.097141
 rxbb-narrow,max_delays_ns,99.4471
 rxbb-narrow,period_ns,6.0096
-rxbb-narrow,power_mw,119.761
-rxbb-narrow,setup_slack_ns,0.290582
+rxbb-narrow,power_mw,121.294
+rxbb-narrow,setup_slack_ns,0.291482
 rxbb-narrow,synth_cells,83854
 rxbb-narrow,timed_endpoints,88665
-rxbb-narrow,wire_length_um,8.24755e+06
+rxbb-narrow,wire_length_um,8.60801e+06
 rxbb-rel,bench_correlation_cycles,1007
 rxbb-rel,bench_idle_end_ns,37710
 rxbb-rel,bench_idle_start_ns,13670
