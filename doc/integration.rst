@@ -14,6 +14,10 @@ layout of the frozen outlines. These notes describe the hand-off of release
 2.1, which keeps release 2.0's pins, outlines, macro places, grid and spare
 array, and mends the APB handshake across a main-domain reset and brings
 ``clk`` to the root clock gates on a trunk (section Changes from release 2.0).
+The layouts that main builds after release 2.1 keep its netlist, pins,
+outlines, macro places, grid and spares, but their clock latencies, timing
+models and stand-alone constraints differ, and they have not been handed over
+(run 22).
 
 Outline
 -------

@@ -691,7 +691,12 @@ with both. The flow's repairs after placement and after the tree, and the ECO,
 time four corners, the slow and fast corners of each revision, and repair to
 the worse of the two. The ECO repairs setup to 0.15 ns, because the aim at the
 slow corner with the kit's revision is +0.10 ns, and the final extraction of
-the narrow trial layout read 0.03 ns less than the ECO's own timing. ``make
+the narrow trial layout read 0.03 ns less than the ECO's own timing. After
+its reroute the ECO estimates every net again from its global route with the
+fitted capacitance (above), and where a driver then misses a slew,
+capacitance or fanout limit it repairs the drivers and the timing and routes
+once more, because the reroute round its own congestion can lead a net far
+round a macro. ``make
 kit-timing`` times each final layout with either revision on sign-off's
 parasitics, in ``func`` and ``shift`` at the slow and fast corners, one corner
 to a session, and fails on negative setup or hold with the kit's revision.

@@ -93,6 +93,20 @@ Run    Commit or state             Stage        WNS ns   TNS ns    Hold ns  Over
 21     61e7e1b, base, release      whole run    +0.457   0         +0.100   9,511 (0)       0    1,991,984  57.9%
 21     61e7e1b, narrow, release    slack        -0.191   -0.370    +0.061   18,741 (1,101)  0    n/r        n/r
 21     61e7e1b, narrow, release    whole run    +0.291   0         +0.101   18,741 (1,101)  0    2,029,998  65.1%
+22     trees of 61e7e1b, C, R, nr  slack        +0.401   0         +0.085   18,647 (935)    0    n/r        n/r
+22     placement 2, C, R, narrow   slack        -0.005   -0.005    +0.037   15,900 (110)    0    n/r        n/r
+22     placement 3, C, R, narrow   global rt.   n/r      n/r       n/r      20,419 (623)    n/r  n/r        n/r
+22     trees of 61e7e1b, C, R, bs  slack        +0.516   0         +0.034   9,097 (0)       0    n/r        n/r
+22     R after weak drivers, base  slack        +0.514   0         +0.048   9,509 (9)       0    n/r        n/r
+22     R after weak drivers, nar.  slack        +0.110   0         +0.066   15,304 (129)    0    n/r        n/r
+22     C only, base                slack        +0.513   0         +0.044   9,637 (17)      0    n/r        n/r
+22     C only, narrow              slack        +0.096   0         +0.053   15,405 (81)     0    n/r        n/r
+22     2e83bc8, base               whole run    +0.513   0         +0.094   9,637 (17)      0    2,032,324  58.6%
+22     2e83bc8, narrow             whole run    +0.310   0         +0.097   15,405 (81)     0    2,061,804  65.7%
+22     4540dc3, base               slack        +0.513   0         +0.044   9,637 (17)      0    n/r        n/r
+22     4540dc3, base               whole run    +0.514   0         +0.099   9,637 (17)      0    2,040,525  58.7%
+22     4540dc3, narrow             slack        +0.096   0         +0.053   15,405 (81)     0    n/r        n/r
+22     4540dc3, narrow             whole run    +0.291   0         +0.097   15,405 (81)     0    2,059,799  65.7%
 =====  ==========================  ===========  =======  ========  =======  ==============  ===  =========  ====
 
 The rows of runs 02 to 04 ran on the working tree of this folder's flow
@@ -136,3 +150,13 @@ the first global route, with the edges short of tracks of its final state.
 
 Run 21 is ``make release`` on a clean checkout of the commit named. Its
 final DEF and GDS equal run 20's, so its overflow is run 20's too.
+
+Run 22's first six rows ran on working trees from the trees of release 2.1 or,
+for the narrow placements, from the base's database before placement; C and R
+mark the fitted capacitance and resistance of global routing, and the base
+rows with R set them before or after the weak drivers were chosen (run 22's
+record). Placement 3's global route failed with congestion. The rows marked
+C only are the layouts of commit 2e83bc8, equal to its clean-checkout sign-off
+run's before the ECO. The whole runs are the sign-off runs of ``make signoff``
+on clean checkouts of the commits named; the narrow revision's of commit
+2e83bc8 failed sign-off's electrical check (run 22's record).
